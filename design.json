@@ -1,0 +1,33 @@
+{
+  "top": "gtu",
+  "files": [
+    "rtl/gtu_clock_gate.sv",
+    "rtl/gtu_sync.sv",
+    "rtl/gtu_reset_sync.sv",
+    "rtl/gtu_sram_128x64.sv",
+    "rtl/gtu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "fabric_clk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gtu_tb",
+    "files": ["tb/gtu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/gtu_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/gtu_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
