@@ -20,7 +20,9 @@ module gtu_reset_sync (
         end
     end
 
-    // Test mode takes the reset port straight, so scan capture controls reset
-    assign reset_n_out = test_mode ? reset_n_in : second_stage;
+    // Test mode passes the reset port straight, so scan capture controls reset.
+    // Written as an OR because the stages are already clear while the port is low,
+    // and then the raw port reaches no flop while test_mode is 0.
+    assign reset_n_out = second_stage || (test_mode && reset_n_in);
 
 endmodule
