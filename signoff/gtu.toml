@@ -4,3 +4,65 @@ design = "design.json"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+[files]
+synth = "build/synth/gtu.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gtu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gtu_shift.sdc"]
+
+# scan stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; scan_out is tied low in the RTL"
+
+# ports that the RTL leaves unread or constant
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes each word transfer alone: burst type and protection are ignored, and only htrans[1] tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "tied low until the layout stitches the chains"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, asserted asynchronously and released through a reset synchronizer in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb_regs.commit_request*", "u_control.u_ahb_regs.read_request*"]
+reason = "four-phase commit and read requests from fabric_clk, held as levels until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_cdc.commit_acknowledge*", "u_control.u_cdc.read_acknowledge*"]
+reason = "four-phase commit and read acknowledges from core_clk, held as levels until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb_regs.shadow_run*", "u_control.u_ahb_regs.shadow_link_enable*", "u_control.u_ahb_regs.start_low*", "u_control.u_ahb_regs.start_high*", "u_control.u_ahb_regs.next_state_shadow*", "u_control.u_ahb_regs.g_state*", "u_control.u_ahb_regs.data_word*"]
+reason = "program shadow and read index, held while the request is high and loaded in core_clk by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_cdc.read_word*"]
+reason = "status word, held while the read acknowledge is high and captured in fabric_clk by the synchronized acknowledge"

@@ -1,0 +1,122 @@
+Timing constraints
+==================
+
+Kniphofia-GTU has two clocks from the west edge, ``core_clk`` for the links,
+the reorder buffer and the sequencer, and ``fabric_clk`` for the AHB-Lite
+slave. They are asynchronous to each other. The block is timed in two modes,
+each with its own constraint file: ``func`` (constraints/gtu_func.sdc) and
+``shift`` (constraints/gtu_shift.sdc). Times are in ps and capacitances in fF,
+as the ASAP7 libraries use them.
+
+Clocks
+------
+
+============== ======== ============ ============= ============= ============
+Clock          Port     ``func``     ``shift``     Setup uncert. Hold uncert.
+============== ======== ============ ============= ============= ============
+``core_clk``   west     1000 ps      10000 ps      30 ps         8 ps
+``fabric_clk`` west     2000 ps      10000 ps      40 ps         8 ps
+============== ======== ============ ============= ============= ============
+
+The mode is set by case analysis on the test ports. In ``func`` both
+``scan_en`` and ``test_mode`` are held at 0, so the scan paths and the reset
+bypass are not timed there. In ``shift`` both are held at 1: every flop loads
+from its chain and the reset ports reach the flops without the synchronizers.
+Before the clock tree the clocks are ideal. Once the flow has built the tree
+it sets ``::clock_tree_built`` and sources the file again, and the clocks are
+then propagated.
+
+Port budgets
+------------
+
+A port budget is the share of the period that the logic outside the block
+takes. We count it from the mean arrival of the clock at the block's own
+registers, not from the clock port, so that the budget does not move when the
+tree gets deeper. The constraint files take the clock argument of every
+``set_input_delay`` and ``set_output_delay`` from ``at_mean_arrival`` of the
+sign-off helper. Before the tree this is only ``-clock``. After the tree it
+adds ``-reference_pin``, naming the register whose clock arrives closest to
+the mean at every corner, and the port delay then counts from that pin.
+
+For example, a link input with a budget of 350 ps arrives 350 ps after the
+mean clock edge at the registers. The first register behind the pin has
+1000 - 350 - 30 = 620 ps, less its setup time, for the input buffer and the
+wire from the north or south edge.
+
+====================== ================ ================ =========== =========== ========
+Interface              Ports            Clock            Input (ps)  Output (ps) Load
+====================== ================ ================ =========== =========== ========
+links                  ``link*``        ``core_clk``     0 to 350    0 to 350    4 fF
+trigger word           ``trig_*``       ``core_clk``                 0 to 550    10 fF
+AHB-Lite               ``ahb_*``        ``fabric_clk``   0 to 900    0 to 900    4 fF
+scan chains 0 to 12    ``scan_*[k]``    ``core_clk``     0 to 400    0 to 400    4 fF
+scan chains 13 to 15   ``scan_*[k]``    ``fabric_clk``   0 to 800    0 to 800    4 fF
+test controls          ``scan_en``,     ``core_clk``     0 to 400
+                       ``test_mode``
+====================== ================ ================ =========== =========== ========
+
+The figures hold for ``func``. In ``shift`` every port except the resets
+has 0 to 4000 ps (40% of the test period) against the clock of its interface.
+Every input is driven by a ``BUFx4_ASAP7_75t_L``, the clocks included.
+
+The scan ports have no function in ``func``, but the chains' last flops also
+drive the block's logic, so their outputs are timed in both modes. A chain
+holds flops of one clock only, and its ports take that clock. The split of
+chains 0 to 12 on ``core_clk`` and 13 to 15 on ``fabric_clk`` must match the
+stitching of the layout flow.
+
+On-chip variation
+-----------------
+
+Every cell and net delay is derated by 5%, late paths up and early paths down.
+The register file ``fakeregfile_128x64`` has only a typical Liberty view, so
+its own delays are derated by 10% in both directions. Every figure that rests
+on the register file's timing is therefore an estimate.
+
+Exceptions
+----------
+
+Each exception in the files carries its reason as a comment. The table
+collects them.
+
+================================== ========= ===================================================
+Exception                          Mode      Reason
+================================== ========= ===================================================
+case analysis on ``scan_en``,      both      selects the mode (0 in ``func``, 1 in ``shift``)
+``test_mode``
+``sta_preset_clear_arcs_enabled``  both      reset assertion reaches the flops and
+                                             ``link<N>_ready`` through the synchronizers' clear
+                                             pins, which the timer skips by default
+max delay from ``core_rst_n``,     ``func``  asynchronous input, bounded by one period of its
+1000 ps; from ``fabric_rst_n``,              own clock
+2000 ps
+max delay from ``core_rst_n`` to   ``func``  ready must be low at the first edge after the reset
+``link*_ready``, 1000 ps                     asserts, which leaves 1000 - 350 - 30 = 620 ps
+                                             inside the block
+max delay from either reset,       ``shift`` the tester holds the resets inactive while the
+10000 ps                                     chains shift
+false hold from both resets        both      the release passes a synchronizer, so the ports
+                                             have no hold requirement
+max delay between the clocks,      ``func``  every crossing ends at a synchronizer or at data
+1000 ps, with                                that a synchronized handshake qualifies
+``-ignore_clock_latency``
+max delay between the clocks,      ``shift`` the same crossings, bounded by one test period
+10000 ps
+false hold between the clocks      both      unrelated edges have no hold relation
+================================== ========= ===================================================
+
+The resets are asynchronous inputs. They have no input delay, and a maximum
+delay bounds every path from them instead. That is where the assertion of
+``core_rst_n`` reaches ``link<N>_ready``, which is the ready register ANDed
+with the synchronized core reset. The output delay of 350 ps is subtracted
+from the bound, so the path through the synchronizer's clear pin, the AND and
+the output buffer must fit in 620 ps.
+
+Between ``core_clk`` and ``fabric_clk`` we use a maximum delay with
+``-ignore_clock_latency`` and a false path for hold, never clock groups, so
+every crossing keeps a bound. The crossings are the reset levels passed to the
+other domain, the four-phase commit and snapshot requests and acknowledges,
+each through a two-flop synchronizer, and the program and status words that
+the handshakes qualify. One ``core_clk`` period is shorter than the two
+synchronizer stages that any qualified word waits for, so the data is stable
+before it is loaded.
