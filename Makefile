@@ -1,0 +1,65 @@
+# Kniphofia-GTU build: synthesis, layout through placement, checks and CI
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+export FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR ?= build/flow
+NUM_CORES ?= 4
+SYNTH_DIR ?= build/synth
+LAYOUT_NETLIST = $(FLOW_DIR)/gtu_placed.v
+PLACED_DEF = $(FLOW_DIR)/gtu_placed.def
+
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: floorplan place check-flow-logs check-floorplan check-floorplan-bad \
+	ci-flow signoff-early signoff-ci ci picture clean
+
+floorplan: $(FLOW_DIR)/floorplan.stamp
+
+place: $(FLOW_DIR)/place.stamp $(LAYOUT_NETLIST) $(PLACED_DEF)
+
+$(LAYOUT_NETLIST): $(FLOW_DIR)/place.stamp
+	cp $(LAYOUT_RESULTS)/3_place.v $@
+
+$(PLACED_DEF): $(FLOW_DIR)/place.stamp
+	cp $(LAYOUT_RESULTS)/3_place.def $@
+
+# unconstrained endpoints, unmatched constraints, illegal macros, open supplies
+check-flow-logs: place
+	$(layout_log_check) $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+
+# floorplan and scan targets, at the floorplan and on the placed design
+floorplan_check = FLOW_CONFIG=flow/config.mk SCAN_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt \
+	SDC=$(LAYOUT_RESULTS)/3_place.sdc $(layout_tcl) scripts/check_floorplan.tcl
+check-floorplan: place
+	STAGE=floorplan DEF=$(LAYOUT_RESULTS)/2_floorplan.def $(floorplan_check)
+	STAGE=placed DEF=$(PLACED_DEF) $(floorplan_check)
+
+# The same check on a copy with one SRAM flipped must fail.
+check-floorplan-bad: place
+	mkdir -p $(FLOW_DIR)/bad
+	python3 scripts/flip_macro.py $(PLACED_DEF) > $(FLOW_DIR)/bad/gtu_flipped.def
+	if STAGE=placed DEF=$(FLOW_DIR)/bad/gtu_flipped.def $(floorplan_check) > $(FLOW_DIR)/bad/check.log 2>&1; then \
+	  echo "floorplan check passed a flipped SRAM"; exit 1; \
+	fi
+	grep "^FAIL" $(FLOW_DIR)/bad/check.log
+
+ci-flow: check-flow-logs check-floorplan
+
+signoff-early: place
+	signoff run signoff/gtu.toml --early $(PLACED_DEF)
+
+signoff-ci:
+	signoff run signoff/gtu.toml --only lock,design,bench
+
+ci: signoff-ci
+	$(MAKE) ci-flow $(layout_equivalence) signoff-early check-floorplan-bad
+
+picture: doc/gtu_placed.png
+
+doc/gtu_placed.png: $(PLACED_DEF) scripts/layout_picture.tcl
+	PLACED_DEF=$(PLACED_DEF) PICTURE=$@ $(picture_tcl) scripts/layout_picture.tcl
+
+clean:
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(equivalence_dir) build/ci

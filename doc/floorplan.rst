@@ -1,0 +1,178 @@
+Floorplan, power grid and scan
+==============================
+
+The block is a 2:1 rectangle with north and south as the long edges. The 16
+reorder-buffer SRAMs sit in the east centre as two rows of eight, the link
+ingress logic fills the bands north and south of them, the sorter and bank
+select take the west centre, and release, sequencer and AHB logic take the
+strip east of the SRAMs. The flow scripts in ``flow/`` build all of this from
+the synthesized netlist, and ``scripts/check_floorplan.tcl`` holds the result
+to the rules below.
+
+Outline
+-------
+
+The core is sized for 53% utilization of the netlist after scan replacement,
+counting standard cells and SRAMs. Taps add about 0.3 points. With a core
+margin ``m`` of 1.08 um and a die of height ``h`` and width ``2h``, the core is
+``(2h - 2m)`` by ``(h - 2m)``, so ``h`` is the positive root of
+
+.. math::
+
+   (2h - 2m)(h - 2m) = \frac{A_\mathrm{cells} + A_\mathrm{SRAM}}{0.53}
+
+rounded up to a whole number of 0.27 um rows. ``flow/floorplan.tcl`` computes
+this after the scan flops are in, since they take a quarter more area than the
+plain flops, and prints the figures (message FLW-0910). For the netlist of
+this writing:
+
+==================================== ===================
+Figure                               Value
+==================================== ===================
+standard cells after scan            14,074 um2
+16 SRAMs (8.36 x 33.6 um)            4,494 um2
+core                                 266.22 x 132.03 um
+die                                  268.38 x 134.19 um
+utilization at the floorplan         52.8% (53.1% with taps)
+==================================== ===================
+
+SRAM field
+----------
+
+Each pair of banks faces a shared channel: the western SRAM is mirrored
+(``MY``) so that its pins, all on its left edge in the LEF, face east, and the
+eastern one is ``R0`` with its pins facing west. The channel holds both banks'
+write registers, valid bits and read select. Pairs abut back to back, since
+the backs of the SRAMs have no pins. Banks 0 to 7 form the north row and 8 to
+15 the south row, west to east, and the two rows meet at the core's centre
+line, so that the channels of both rows form one 67.2 um column.
+
+The channel width follows from its contents. Four banks share one column
+(two in each row), each with 136 write register bits, 128 valid bits and
+their decode, about 1,100 flops and as much logic, some 800 um2. At 70% row
+use in 67.2 um this needs 17 um, so the channel has 16 um of rows plus a
+2 um halo on each side (20 um between the pin edges). The halo also keeps
+cells off the SRAM pins. A pair is thus 36.72 um wide and the field
+146.88 um.
+
+The strip east of the field holds release, sequencer, trigger output and AHB
+logic, about a fifth of the cells. It is 12% of the core width (31.9 um).
+
+All SRAM origins lie on multiples of 0.048 um in y, so that their M4 pins sit
+on the M4 tracks in both orientations, and on multiples of 0.432 um in x. Rows
+are cut 2 um around each SRAM. No row segment beside an SRAM is shorter than
+14 um, because the tap inserter leaves such rows without taps.
+
+Pins
+----
+
+=============================== ====== ===== ========================================
+Ports                           Edge   Layer Place
+=============================== ====== ===== ========================================
+``link0`` to ``link7``          north  M5    western two thirds, one slot a link, link 0 west
+``link8`` to ``link15``         south  M5    the same slots as links 0 to 7
+``trig_valid``, ``trig_word``   east   M4    northern half
+``ahb_*``                       east   M4    southern half
+``core_clk``, ``fabric_clk``    west   M4    6 um around the middle of the edge
+resets, ``scan_*``, test        west   M4    anywhere on the edge
+``VDD``, ``VSS``                top    M9    the M9 straps
+=============================== ====== ===== ========================================
+
+Each link's 66 pins stay together in bit order. The placer chooses the exact
+places inside these regions.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 (cell pins on M1). The chip's trigger broadcast
+needs a third of the M7 tracks over the block, so ``flow/floorplan.tcl``
+places M7 routing blockages of 67 tracks in every 200 (4.288 um in every
+12.8 um), starting at the die's west edge and running over its full height.
+That covers 33.6% of the die on the current outline. These are blockages in
+the layout only, so the abstract can leave the tracks free for the chip. The
+power grid keeps its M7 straps in the free 8.5 um between the bands.
+
+Power grid
+----------
+
+=========== ========= ======== ========= =========================================
+Layer       Direction Width    Pitch     Role
+=========== ========= ======== ========= =========================================
+M1, M2      rows      0.018 um 0.54 um   rails along the cell rows
+M5          vertical  0.12 um  5.4 um    straps down to the rails
+M6          horizontal 0.288 um 5.4 um
+M7          vertical  0.288 um 12.8 um   between the reserved M7 bands
+M8          horizontal 0.8 um  10.8 um
+M9          vertical  1.6 um   21.6 um   the block's supply pins
+M5 on SRAMs vertical  0.12 um  1.68 um   across each SRAM's M4 supply pins
+=========== ========= ======== ========= =========================================
+
+Pitches are each net's (one VDD and one VSS strap per pitch). The pitches come
+from the 2% drop limit at SS (12.6 mV of 0.63 V). We take 100 mW for the
+block, SRAMs included, which is 159 mA over the 35,150 um2 core, or
+4.5 uA/um2. A strap of resistance ``r`` per um that collects a strip of width
+``w`` and is fed every ``L`` um drops at most ``J w r L^2 / 8``:
+
+============ ========== ========= ========= ==========
+Layer        r (ohm/um) w (um)    L (um)    drop (mV)
+============ ========== ========= ========= ==========
+M1+M2 rails  27.8       0.54      5.4       0.25
+M5           3.9        5.4       5.4       0.34
+M6           1.3        5.4       12.8      0.66
+M7           1.4        12.8      10.8      1.17
+M8           0.6        10.8      21.6      1.70
+============ ========== ========= ========= ==========
+
+The sum, 4.1 mV or 0.65%, leaves room for via resistance and for the chip's
+share of the drop, since a block's drop adds to the chip's. Each SRAM draws
+1.5 mW (2.4 mA) through five M5 straps a net across its width. The cut pitches on the M6 to M7 and M8 to
+M9 via arrays keep pdngen's arrays within the kit's V6 and V8 spacing rules.
+
+Scan
+----
+
+After the floorplan every flop with a scan equivalent becomes an SDFH cell of
+the same drive (``flow/scan_replace.tcl``), with ``SE`` on ``scan_en``. Only
+the asynchronously cleared reset synchronizer flops stay as they are, since
+no ASAP7 scan flop has an asynchronous clear. SDFH has only an inverted
+output, so every stage of a chain inverts.
+
+After a first global placement ``flow/scan_stitch.tcl`` builds 16 chains.
+``SCAN_CHAINS_BY_CLOCK`` in ``flow/config.mk`` gives each clock its chains in
+the order of the scan ports, chains 0 to 12 on ``core_clk`` and 13 to 15 on
+``fabric_clk``, as the SDCs constrain those ports. The stitch stops when a
+clock's flops do not fit its chains at 1,000 flops a chain. No chain mixes
+``core_clk`` and ``fabric_clk``, so no lockup latches are needed. A clock's flops are cut into horizontal
+stripes of equal count. A chain runs east along the lower half of its stripe
+and back west along the upper half, so that both ends lie near the scan ports.
+Within a clock, chains are numbered from south to north. The last flop of a chain is never a synchronizer's first stage and
+never drives a port. The order is written to ``scan_chains.txt`` in the flow's
+results folder, one chain after another from ``scan_in`` to ``scan_out``, for
+the scan shift simulation.
+
+``scan_en`` then gets its own buffer tree (``flow/scan_enable.tcl``): enable
+pins are split in halves by location until each group has at most 24, each
+group gets a BUFx4f at its centre, and the buffers are grouped again in twelves
+behind BUFx8 cells until at most 12 remain on the port. The tree is dont_touch,
+so that the timing-driven placer does not remove it.
+
+Placement
+---------
+
+Global placement aims at a local density of 0.55, near the 50% that the
+standard cells take of the free core. A global route of the placed design
+showed why: at 0.62 the cells crowded into the channels and the band above
+the SRAM field, and 1,971 gcell edges went over the router's adjusted
+capacity, against 836 at 0.55. Most of them lie over the SRAMs, where M6 is
+the only horizontal layer left for the write buses. None exceeded the raw
+track count.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the floorplan
+DEF (utilization within one point of 53%, outline, SRAMs, halos, rows, M7
+blockages) and on the placed DEF (the same, plus pin sides and layers, scan
+chains traced through the netlist, the chain list and the ``scan_en`` tree).
+``make check-floorplan-bad`` runs it on a copy of the placed DEF with one
+SRAM turned from ``MY`` to ``R0`` and passes only if the check fails.

@@ -1,0 +1,59 @@
+# Layout settings for gtu, by stage of the flow
+
+FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = gtu
+export DESIGN_NICKNAME = gtu
+export PLATFORM        = asap7
+
+# Design
+export VERILOG_FILES ?= $(wildcard $(FLOW_SCRIPTS)../rtl/*.sv)
+export SDC_FILE      ?= $(FLOW_SCRIPTS)../constraints/gtu_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile_128x64
+
+# Libraries: LVT first (flops, taps, clock buffers), SLVT for repair only
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The stock sizing runs first; POST_FLOORPLAN_TCL then swaps in the scan
+# flops and sizes the core again, so that 53% holds for the scan netlist.
+export CORE_UTILIZATION   = 53
+export CORE_ASPECT_RATIO  = 0.5
+export CORE_MARGIN        = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)floorplan.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# Power grid
+export PDN_TCL      = $(FLOW_SCRIPTS)pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)pdn_check.tcl
+
+# Scan chains, stitched after the first global placement
+# Chains 0-17 are on core_clk and 18-19 on fabric_clk, as the SDCs number the
+# scan ports. These three are the project's own, read by scan_stitch.tcl.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export SCAN_CHAIN_COUNT              = 20
+export SCAN_CHAIN_MAX_LENGTH        ?= 1000
+export SCAN_CHAINS_BY_CLOCK         ?= core_clk 18 fabric_clk 2
+
+# Placement
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)pins.tcl
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export PLACE_DENSITY         = 0.55
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)place_report.tcl
