@@ -61,8 +61,8 @@ Port                     Dir    Clock     Description
 ``ahb_hrdata[31:0]``     out    fabric    read data
 ``scan_en``              in     test      scan shift enable
 ``test_mode``            in     test      reset ports bypass the synchronizers
-``scan_in[15:0]``        in     test      scan chain inputs
-``scan_out[15:0]``       out    test      scan chain outputs
+``scan_in[19:0]``        in     test      scan chain inputs
+``scan_out[19:0]``       out    test      scan chain outputs
 ======================== ====== ========= ==========================================
 
 Links 0 to 7 enter on the north edge, links 8 to 15 on the south edge. The
@@ -111,19 +111,21 @@ next design cycle to evaluate. Design cycle ``R`` is evaluated, and ``R``
 incremented, in a clock in which all of these hold:
 
 * the run is on,
-* ``R < G_aligned``, where ``G_aligned`` is ``G`` delayed by the fixed depth
-  from the sorter input to the SRAM write, so that every event that entered
-  the sorter before the watermark is written before the watermark releases
-  anything,
+* ``R < G_aligned``, where ``G_aligned`` is the minimum of the ``W[N]``
+  registers as they stood exactly five clocks earlier, one clock for each
+  sorter stage, so that an event that entered the sorter one clock before a
+  watermark is written before that watermark's release reads its row,
 * no event that has lost its bank is still in flight with a bucket at or below
   ``R``.
 
 Bucket ``b`` (the design cycle) lives in bank ``b[3:0]``, row ``b[10:4]``. The
 16 x 128 rows hold exactly the window ``[R, R+2048)``. An event with
 ``ts >= R + 2048`` is held off: it waits at the head of its lane queue and the
-link's ready falls, so no word is lost. While an event is held off, its
-timestamp stands as the link's promise in the minimum, so a held event never
-stops ``G``. The copy of ``R`` that the ingress checks use may be a few clocks
+link's ready falls, so no word is lost. While an event is held off, ``W[N]``
+itself is raised to its timestamp, so a held event never stops ``G``. A term
+in the minimum alone would not be enough, because it disappears when the
+event is admitted, one or more clocks before it enters the sorter, and ``G``
+would fall back in between. The copy of ``R`` that the ingress checks use may be a few clocks
 old, which only holds events off for longer.
 
 Events for one bucket from several links, or from one link in several
@@ -134,7 +136,9 @@ every younger bucket return to their lane's replay register. A replay enters
 the sorter again ahead of that lane's next word, with its key recomputed from
 the current ``R``, so the oldest bucket of a bank always wins. A bank conflict
 delays only the younger bucket. It can delay a release only when ``R`` reaches
-the loser's bucket, and then by at most one pass through the sorter.
+the loser's bucket, and then by at most the sorter's five stages plus one
+clock. The release also waits in the clock in which the loser finally wins,
+because its write lands at the end of the next clock.
 
 Run start, stop and link enable
 -------------------------------
@@ -157,10 +161,12 @@ discarded at the next run start. While the run is off, ``link<N>_ready`` is
 0, so no word is accepted.
 
 A link whose ``LINK_ENABLE`` bit is 0 has ready at 0 and takes no part in the
-minimum. When a commit enables a link during a run, the link's watermark is
-raised to ``G`` and follows ``G`` for 16 clocks, until the first minimum that
-includes the link has left the watermark pipeline. Only then does its ready
-rise. An event of that link below ``W[N]`` is then late. When a commit
+minimum. When a commit enables a link during a run, the link's watermark
+follows ``G`` upwards (``W[N] = max(W[N], G)``) for 16 clocks, until the first
+minimum that includes the link has left the watermark pipeline. Only then
+does its ready rise. Note that ``G`` can step back for a clock or two just
+after an enable, because a minimum taken before the link was included is
+still in the pipeline. ``R`` never steps back. An event of that link below ``W[N]`` is then late. When a commit
 disables a link during a run, its ready falls at once, and its words that have
 not entered the sorter are discarded without being counted.
 
@@ -383,7 +389,9 @@ Test
 ----
 
 Every flop is a scan flop except the asynchronously cleared stages of the
-reset synchronizers. There are 16 chains of at most 1,000 flops, and no chain
-mixes clocks. Every clock gate's test enable is ``scan_en``. With
+reset synchronizers. There are 20 chains of at most 1,000 flops, and no chain
+mixes clocks: chains 0 to 17 are on ``core_clk`` and chains 18 and 19 on
+``fabric_clk``. The first synthesis gave about 18,000 flops, so the planned
+16 chains could not stay under 1,000 flops each. Every clock gate's test enable is ``scan_en``. With
 ``test_mode`` at 1 the reset ports drive the resets directly, bypassing the
 synchronizers.
