@@ -213,7 +213,41 @@ minimum event-to-trigger distance   14      clocks, so an event must arrive befo
 ``LANES`` sets the sorter's lanes (8 to 16). With 16, each link owns a lane.
 With 8, links 2k and 2k+1 share lane k in alternate clocks, and the sorter is
 still built for 16 inputs with the unused ones tied off. The shipped
-configuration is given in the sizing section.
+configuration is given under Sizing.
+
+Sizing
+------
+
+The first synthesis of the full RTL (slow corner, LVT, registers kept as
+written, no scan, recorded in the run record "Sizing synthesis") gave these
+counts. ``LANES`` was then set to the value that comes nearest the planned
+50,000 cells.
+
+=================================== ============ ============ =========
+Unit                                LANES = 16   LANES = 8    Planned
+=================================== ============ ============ =========
+16 link ingress units               25,398       24,190       9,600
+sorter                              9,335        8,816        11,000
+bank select                         197          202          8,000
+top-level logic outside the units   8,539        8,544
+16 banks with valid bits            24,610       24,521       9,000
+watermark                           2,540        2,604        2,400
+release                             1,400        1,403        1,000
+sequencer                           4,801        4,821        4,500
+counters                            8,413        8,040        6,000
+AHB registers, crossings and        4,242        4,310        (with
+synchronizers                                                 counters)
+total cells                         89,491       87,467       52,000
+flops                               17,908       17,748       14,500
+=================================== ============ ============ =========
+
+Both settings are well above the estimate, which counted too few cells for
+the ingress buffers, the 2,048 row valid bits and the 57 counters. Neither
+setting reaches 50,000, and 8 lanes comes nearer, so the shipped
+configuration is ``LANES`` = 8. Links 2k and 2k+1 then share lane k, each
+lane still takes one event per clock, and each link is accepted at up to
+half an event per clock. The sorter stays built for 16 inputs with the
+unused ones tied off, so the same RTL builds with 16 lanes.
 
 Memories
 --------
