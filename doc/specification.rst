@@ -156,17 +156,20 @@ takes 16 clocks to start:
 5. ready rises on the enabled links.
 
 A commit that clears ``CONTROL.run`` stops the run: ready falls on every link
-and no further design cycle is evaluated. Words already accepted are
-discarded at the next run start. While the run is off, ``link<N>_ready`` is
+and no further design cycle is released. Design cycles already released are
+still evaluated and get their trigger words. Words already accepted may still
+be written, and are discarded at the next run start. While the run is off, ``link<N>_ready`` is
 0, so no word is accepted.
 
 A link whose ``LINK_ENABLE`` bit is 0 has ready at 0 and takes no part in the
 minimum. When a commit enables a link during a run, the link's watermark
-follows ``G`` upwards (``W[N] = max(W[N], G)``) for 16 clocks, until the first
+follows the larger of ``G`` and ``R`` upwards (``W[N] = max(W[N], G, R)``) for
+16 clocks, until the first
 minimum that includes the link has left the watermark pipeline. Only then
 does its ready rise. Note that ``G`` can step back for a clock or two just
 after an enable, because a minimum taken before the link was included is
-still in the pipeline. ``R`` never steps back. An event of that link below ``W[N]`` is then late. When a commit
+still in the pipeline, which is why ``R`` is taken too. ``R`` never steps
+back. An event of that link below ``W[N]`` is then late. When a commit
 disables a link during a run, its ready falls at once, and its words that have
 not entered the sorter are discarded without being counted.
 
@@ -199,12 +202,13 @@ The testbench holds the design to these figures:
 Figure                              Value   Condition
 =================================== ======= =====================================================
 release latency                     14      clocks from the edge that transfers a releasing
-                                            watermark to the edge at which the trigger word of
-                                            that design cycle is first at the port, when ``R``
-                                            had caught up with ``G`` (limit 16)
+                                            watermark to the first edge at which the receiver
+                                            samples the trigger word of that design cycle,
+                                            when ``R`` had caught up with ``G`` (limit 16)
 sustained ingress                   1.0     events entering the sorter per lane per clock, with
                                             every link offering an event each clock and no bank
-                                            conflict (link N at design cycle d + N)
+                                            conflict (link N at design cycle d + N); with
+                                            ``LANES`` = 8 each link gets 0.5
 window                              2048    design cycles from ``R``
 minimum event-to-trigger distance   14      clocks, so an event must arrive before its bucket's
                                             releasing watermark
@@ -293,7 +297,7 @@ Trigger word
 
 One trigger word is emitted for every evaluated design cycle, with
 ``trig_valid`` at 1 for one clock. Design cycles come out in order, one per
-clock at most.
+clock at most. ``trig_word`` holds its last value while ``trig_valid`` is 0.
 
 ======== ====================================================
 Bits     Field
@@ -317,7 +321,8 @@ the new. The state is kept. Before the step of ``D``, the running count is
 reloaded with the new ``COUNT`` of the current state. In the hardware the mask
 and value load one clock before the next state and the count, and the reload
 takes priority over that clock's decrement. A commit that starts a run has
-``D = S``.
+``D = S``. The trigger word of ``D - 1`` shows the count left by the old
+program's step, not the reloaded one.
 
 Control interface
 -----------------
@@ -367,16 +372,22 @@ Address      Name                Kind Description
 
 Unused bits read as 0 and are ignored on writes. Registers 0x000 to 0x1FC
 reset to 0 with ``fabric_rst_n``. The counters are 32 bits, wrap, and are
-cleared by ``core_rst_n`` and by run start.
+cleared by ``core_rst_n`` and by run start. ``PROGRAM_CYCLE`` reads 0 after
+``core_rst_n``. Each word of 0x200 to 0x3FC is captured on its own, so the
+two halves of ``R``, ``G`` or ``PROGRAM_CYCLE`` can come from different
+clocks while a run is on.
 
 Responses
 ~~~~~~~~~
 
 Shadow reads and writes (0x000 to 0x1FC) complete with zero wait states. A
-write to the shadow or to ``COMMIT`` while a commit is in flight waits, with
-``ahb_hreadyout`` at 0, until the commit has been acknowledged. A read of
-0x200 to 0x3FC waits while the core captures the word, about 10 fabric
-clocks.
+commit is in flight from the write to ``COMMIT`` until its handshake is back
+to idle, and ``COMMIT`` bit 0 reads 1 for that time. The write to ``COMMIT``
+itself holds the bus (``ahb_hreadyout`` at 0) until the core acknowledges, so
+that it can end with ERROR, about 7 fabric clocks. A write to the shadow or
+to ``COMMIT`` while a commit is in flight waits in the same way. A read of
+0x200 to 0x3FC waits while the core captures the word, 5 wait states with
+the clocks at their nominal frequencies.
 
 Each of these gets the two-cycle ERROR response, and changes nothing:
 
@@ -402,8 +413,10 @@ synchronously. It acts on a handshake request only while that level is clear.
 ================= ==============================================================
 Reset alone       Effect
 ================= ==============================================================
-``core_rst_n``    The run stops and the core's active program, counters, valid
-                  bits, ``R``, ``G`` and every ``W[N]`` are cleared. Every
+``core_rst_n``    The run stops and the counters, valid bits, ``R``, ``G`` and
+                  every ``W[N]`` are cleared. The active program and start
+                  cycle keep their values, since every run start reloads
+                  them. Every
                   ``link<N>_ready`` is 0 from the moment the reset asserts,
                   because it is the ready register ANDed with the reset level.
                   ``trig_valid`` is 0. The shadow keeps its contents. A commit
@@ -411,8 +424,10 @@ Reset alone       Effect
                   commit is half loaded.
 ``fabric_rst_n``  The shadow is cleared and ``ahb_hreadyout`` is 0 while the
                   fabric domain is in reset. The core keeps running on its
-                  active program. A commit in flight is abandoned: the core
-                  loads nothing from it.
+                  active program. A commit in flight loads either the whole
+                  program or nothing, never a part. The shadow clears 4 to 5
+                  fabric clocks after the reset asserts, so that a load the
+                  core has already begun still reads a stable shadow.
 ================= ==============================================================
 
 After ``core_rst_n`` the run is off, so the links stay not ready until a
