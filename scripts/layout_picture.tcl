@@ -9,7 +9,7 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PLACED_DEF)
 
 # Cells, SRAMs, pins and the reserved M7 bands, without the power grid
-save_image -width 1600 \
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
