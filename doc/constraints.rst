@@ -49,8 +49,8 @@ Interface              Ports            Clock            Input (ps)  Output (ps)
 links                  ``link*``        ``core_clk``     0 to 350    0 to 350    4 fF
 trigger word           ``trig_*``       ``core_clk``                 0 to 550    10 fF
 AHB-Lite               ``ahb_*``        ``fabric_clk``   0 to 900    0 to 900    4 fF
-scan chains 0 to 12    ``scan_*[k]``    ``core_clk``     0 to 400    0 to 400    4 fF
-scan chains 13 to 15   ``scan_*[k]``    ``fabric_clk``   0 to 800    0 to 800    4 fF
+scan chains 0 to 17    ``scan_*[k]``    ``core_clk``     0 to 400    0 to 400    4 fF
+scan chains 18 and 19  ``scan_*[k]``    ``fabric_clk``   0 to 800    0 to 800    4 fF
 test controls          ``scan_en``,     ``core_clk``     0 to 400
                        ``test_mode``
 ====================== ================ ================ =========== =========== ========
@@ -62,7 +62,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L``, the clocks included.
 The scan ports have no function in ``func``, but the chains' last flops also
 drive the block's logic, so their outputs are timed in both modes. A chain
 holds flops of one clock only, and its ports take that clock. The split of
-chains 0 to 12 on ``core_clk`` and 13 to 15 on ``fabric_clk`` must match the
+chains 0 to 17 on ``core_clk`` and 18 and 19 on ``fabric_clk`` must match the
 stitching of the layout flow.
 
 On-chip variation

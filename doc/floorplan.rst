@@ -137,9 +137,9 @@ the asynchronously cleared reset synchronizer flops stay as they are, since
 no ASAP7 scan flop has an asynchronous clear. SDFH has only an inverted
 output, so every stage of a chain inverts.
 
-After a first global placement ``flow/scan_stitch.tcl`` builds 16 chains.
+After a first global placement ``flow/scan_stitch.tcl`` builds 20 chains.
 ``SCAN_CHAINS_BY_CLOCK`` in ``flow/config.mk`` gives each clock its chains in
-the order of the scan ports, chains 0 to 12 on ``core_clk`` and 13 to 15 on
+the order of the scan ports, chains 0 to 17 on ``core_clk`` and 18 and 19 on
 ``fabric_clk``, as the SDCs constrain those ports. The stitch stops when a
 clock's flops do not fit its chains at 1,000 flops a chain. No chain mixes
 ``core_clk`` and ``fabric_clk``, so no lockup latches are needed. A clock's flops are cut into horizontal

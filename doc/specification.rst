@@ -441,6 +441,7 @@ Every flop is a scan flop except the asynchronously cleared stages of the
 reset synchronizers. There are 20 chains of at most 1,000 flops, and no chain
 mixes clocks: chains 0 to 17 are on ``core_clk`` and chains 18 and 19 on
 ``fabric_clk``. The first synthesis gave about 18,000 flops, so the planned
-16 chains could not stay under 1,000 flops each. Every clock gate's test enable is ``scan_en``. With
-``test_mode`` at 1 the reset ports drive the resets directly, bypassing the
-synchronizers.
+16 chains could not stay under 1,000 flops each.
+
+Every clock gate's test enable is ``scan_en``. With ``test_mode`` at 1 the
+reset ports drive the resets directly, bypassing the synchronizers.
