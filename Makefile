@@ -1,4 +1,4 @@
-# Kniphofia-GTU build: synthesis, layout through placement, checks and CI
+# Kniphofia-GTU build: synthesis, layout to GDS, checks, sign-off and CI
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
@@ -9,11 +9,14 @@ NUM_CORES ?= 4
 SYNTH_DIR ?= build/synth
 LAYOUT_NETLIST = $(FLOW_DIR)/gtu_placed.v
 PLACED_DEF = $(FLOW_DIR)/gtu_placed.def
+FINAL_DEF = $(FLOW_DIR)/gtu_final.def
+FINAL_GDS = $(FLOW_DIR)/gtu_final.gds
+FINAL_NETLIST = $(FLOW_DIR)/gtu_final.v
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: floorplan place check-flow-logs check-floorplan check-floorplan-bad \
-	ci-flow signoff-early signoff-ci ci picture clean
+.PHONY: floorplan place cts grt route final signoff check-flow-logs check-floorplan \
+	check-floorplan-bad ci-flow signoff-early signoff-ci ci picture picture-routed clean
 
 floorplan: $(FLOW_DIR)/floorplan.stamp
 
@@ -24,6 +27,34 @@ $(LAYOUT_NETLIST): $(FLOW_DIR)/place.stamp
 
 $(PLACED_DEF): $(FLOW_DIR)/place.stamp
 	cp $(LAYOUT_RESULTS)/3_place.def $@
+
+cts: $(FLOW_DIR)/cts.stamp
+
+grt: $(FLOW_DIR)/grt.stamp
+
+route: $(FLOW_DIR)/route.stamp
+
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+
+$(FINAL_DEF): $(FLOW_DIR)/final.stamp
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+$(FINAL_GDS): $(FLOW_DIR)/final.stamp
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+$(FINAL_NETLIST): $(FLOW_DIR)/final.stamp
+	cp $(LAYOUT_RESULTS)/6_final.v $@
+
+# The whole sign-off on the routed block, recorded in runs/signoff.csv, then
+# the project's own checks where their fragment is present. MAKE_COMMAND in
+# place of MAKE keeps make -n from running the sign-off.
+SIGNOFF_ARGS ?= --record
+signoff: final
+	status=0; \
+	signoff run signoff/gtu.toml -D synth_dir=$(SYNTH_DIR) -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE_COMMAND) --no-print-directory -q own-checks > /dev/null 2>&1; \
+	if [ $$? -ne 2 ]; then $(MAKE_COMMAND) --no-print-directory own-checks || status=1; fi; \
+	exit $$status
 
 # unconstrained endpoints, unmatched constraints, illegal macros, open supplies
 check-flow-logs: place
@@ -58,8 +89,13 @@ ci: signoff-ci
 
 picture: doc/gtu_placed.png
 
+picture-routed: doc/gtu_routed.png
+
 doc/gtu_placed.png: $(PLACED_DEF) scripts/layout_picture.tcl
 	PLACED_DEF=$(PLACED_DEF) PICTURE=$@ $(picture_tcl) scripts/layout_picture.tcl
+
+doc/gtu_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
+	PLACED_DEF=$(FINAL_DEF) PICTURE=$@ $(picture_tcl) scripts/layout_picture.tcl
 
 clean:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(equivalence_dir) build/ci

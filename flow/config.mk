@@ -57,3 +57,35 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export PLACE_DENSITY         = 0.55
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)place_report.tcl
+
+# Clock tree
+# A tree of BUFx12f and larger, skew bounded so that the SRAM pins' early
+# offset still fits the 80 ps limit. The tree step repairs nothing itself:
+# POST_CTS_TCL reads TIMING_SDC again, hangs the SRAM clock gates on the tree
+# and repairs.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
+                                -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -max_slew 70 -apply_ndr none
+export TIMING_SDC             = $(FLOW_SCRIPTS)../constraints/gtu_flow.sdc
+# The SRAM pins are planned 30 ps before the register mean. Routing brings
+# their branch 5 to 8 ps closer than the placement estimate shows, so the
+# tree aims 6 ps further.
+export SRAM_CLOCK_OFFSET      = 36
+export SRAM_CLOCK_RADIUS      = 80
+export SRAM_CLOCK_GATE        = ICGx5_ASAP7_75t_L
+export SRAM_CLOCK_TAP         = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_COLUMN      = BUFx8_ASAP7_75t_L
+
+# Timing repair, at the slow and fast corners
+# Hold is repaired to 20 ps past zero, because routing and the chip's flat
+# timing each take a few ps of it.
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)route_prepare.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_repair.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_report.tcl

@@ -1,12 +1,21 @@
 include = "signoff/gtu.limits.toml"
 design = "design.json"
+# about 90,000 cells and 16 SRAMs: tools get three times their usual time
+patience = 3
+
+# build folders of synthesis and layout; make signoff passes its own
+[vars]
+synth_dir = "build/synth"
+flow = "build/flow"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
 [files]
-synth = "build/synth/gtu.v"
+synth = "$synth_dir/gtu.v"
+def = "$flow/gtu_final.def"
+gds = "$flow/gtu_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,11 +37,6 @@ reason = "scan flops are swapped in and stitched after the floorplan; scan_out i
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave takes each word transfer alone: burst type and protection are ignored, and only htrans[1] tells a transfer from IDLE or BUSY"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "tied low until the layout stitches the chains"
 
 # clock-domain crossings
 [[crossing]]

@@ -1,0 +1,12 @@
+# Kniphofia-GTU, layout repair after the clock tree (ps, fF)
+
+source [file join [file dirname [info script]] gtu_func.sdc]
+
+# The functional mode holds scan_en at 0, which leaves every shift path (a flop's output into the
+# next SI, scan_in into the first) without a hold check. Repair needs those checks, so scan_en is
+# left free here. Sign-off still times each mode with its own case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en itself is a constant in both sign-off modes, so its own paths to the SE and clock gate
+# test-enable pins are never timed there. Here they would be timed at the functional period.
+set_false_path -from [get_ports scan_en]

@@ -1,0 +1,13 @@
+run,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow_edges,drc,cell_area_um2,design_area_um2,record,note
+layout-cts1,trial 16 scan ports,cts,-363.4,-919978,10.0,,,,19630,layout_cts1.rst,scan_en timed at the functional period; flow figures on placement estimates
+layout-route1,trial 16 scan ports,gds,72.3,0,7.3,891,0,15491,20143,layout_route1.rst,sign-off slack and electrical: setup SS and hold FF
+layout-route2,trial 16 scan ports,gds,55.8,0,6.2,889,0,15447,20099,layout_sram_clock.rst,flow figures after extraction
+layout-route3,trial 16 scan ports,gds,73.0,0,-0.4,714,0,15433,20086,layout_sram_clock.rst,flow figures after extraction
+layout-route4,trial 16 scan ports,gds,45.5,0,7.7,664,0,15454,20107,layout_sram_clock.rst,flow figures after extraction
+layout-route5,trial 16 scan ports,gds,52.5,0,7.6,44,0,15632,20284,layout_global_route.rst,flow figures after extraction
+layout-route6,trial 16 scan ports,gds,55.0,0,6.7,2,0,15414,20066,layout_sram_clock.rst,flow figures after extraction
+layout-route7,20 scan ports,gds,65.6,0,13.9,82,0,15913,20571,layout_route7.rst,flow figures after extraction
+layout-route8,20 scan ports,gds,60.9,0,7.1,135,0,15945,20603,layout_route7.rst,flow figures after extraction; a whole sign-off stopped on a cell and net of one name
+layout-route9,20 scan ports,gds,72.0,0,2.4,135,0,15945,20603,layout_signoff_full.rst,sign-off figures (setup SS, hold FF); whole sign-off FAIL on bench, power and list entries only
+layout-route10,20 scan ports,gds,60.9,0,10.3,129,0,15945,20603,layout_hold_routed.rst,flow figures after extraction; hold repaired again after routing to 10 ps
+layout-route11,20 scan ports,gds,72.0,0,8.5,129,0,15946,20603,layout_hold_routed.rst,sign-off slack and electrical PASS (setup SS and hold FF); hold repaired again after routing to 15 ps
