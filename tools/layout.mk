@@ -8,7 +8,9 @@ LAYOUT_SDC ?= constraints/gtu_func.sdc
 LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/gtu/base
 LAYOUT_LOGS = $(FLOW_DIR)/logs/asap7/gtu/base
 LAYOUT_REPORTS = $(FLOW_DIR)/reports/asap7/gtu/base
-LAYOUT_SCRIPTS = flow/config.mk $(wildcard flow/*.tcl)
+# Scripts of the later stages start the flow again from the clock tree only
+LATE_SCRIPTS = $(wildcard flow/cts*.tcl flow/clock*.tcl flow/route*.tcl flow/final*.tcl)
+LAYOUT_SCRIPTS = flow/config.mk $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl))
 
 # Marking the netlist and SDC as old keeps the flow from synthesizing again;
 # the copy step clears every later stage instead.
@@ -44,6 +46,38 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/floorplan.stamp
 	touch $@
 
 $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_RESULTS)/3_place.v: $(FLOW_DIR)/place.stamp
+
+# From the clock tree on, hold repair may use the HB delay cells, which the
+# platform's pattern *xp* bars with the weak gates; this list keeps the rest
+# barred. The platform sets DONT_USE_CELLS itself, so it goes on the command line.
+LATE_DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG*
+layout_flow_late = $(layout_flow) DONT_USE_CELLS='$(LATE_DONT_USE_CELLS)'
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp $(filter flow/cts% flow/clock%,$(LATE_SCRIPTS)) constraints/gtu_flow.sdc
+	rm -f $(LAYOUT_RESULTS)/[4-6]_* $(FLOW_DIR)/grt.stamp $(FLOW_DIR)/route.stamp $(FLOW_DIR)/final.stamp
+	$(layout_flow_late) cts
+	touch $@
+
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.stamp $(filter flow/route_prepare%,$(LATE_SCRIPTS))
+	rm -f $(LAYOUT_RESULTS)/[5-6]_* $(FLOW_DIR)/route.stamp $(FLOW_DIR)/final.stamp
+	$(layout_flow_late) grt
+	touch $@
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.stamp $(filter flow/route_repair%,$(LATE_SCRIPTS))
+	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route* $(LAYOUT_RESULTS)/6_* \
+	  $(FLOW_DIR)/final.stamp
+	$(layout_flow_late) route
+	touch $@
+
+# The stock final stage, then the GDS; SRAMs without a layout stay empty cells
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.stamp $(filter flow/final%,$(LATE_SCRIPTS))
+	rm -f $(LAYOUT_RESULTS)/6_*
+	$(layout_flow_late) finish
+	$(layout_flow_late) gds
+	touch $@
+
+$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.v: $(FLOW_DIR)/final.stamp
 
 # OpenROAD's Tcl from laypnr, for scripts that read the flow's databases
 layout_tcl = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
