@@ -16,7 +16,8 @@ FINAL_NETLIST = $(FLOW_DIR)/gtu_final.v
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: floorplan place cts grt route final signoff check-flow-logs check-floorplan \
-	check-floorplan-bad ci-flow signoff-early signoff-ci ci picture picture-routed clean
+	check-floorplan-bad ci-flow signoff-early signoff-ci ci picture picture-routed handoff handoff-check \
+	handoff-check-bad clean
 
 floorplan: $(FLOW_DIR)/floorplan.stamp
 
@@ -96,6 +97,62 @@ doc/gtu_placed.png: $(PLACED_DEF) scripts/layout_picture.tcl
 
 doc/gtu_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	PLACED_DEF=$(FINAL_DEF) PICTURE=$@ $(picture_tcl) scripts/layout_picture.tcl
+
+# Hand-off views for chip integration, from the routed block
+handoff: $(addprefix $(HANDOFF_DIR)/,gtu.gds gtu.lef gtu.v gtu_func.sdc gtu_shift.sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gtu_$(corner).lib $(HANDOFF_DIR)/gtu_$(corner).spef)
+
+$(HANDOFF_DIR)/gtu.gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/gtu.v: $(FINAL_NETLIST)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/gtu_func.sdc $(HANDOFF_DIR)/gtu_shift.sdc: $(HANDOFF_DIR)/%: constraints/%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/gtu.lef: $(FLOW_DIR)/final.stamp scripts/handoff_abstract.tcl scripts/abstract_m7.py
+	mkdir -p $(HANDOFF_DIR)/flow
+	$(call handoff_session,scripts/handoff_abstract.tcl,abstract, \
+	  HANDOFF_RAW_LEF=$(abspath $(HANDOFF_DIR)/flow/gtu_raw.lef) HANDOFF_BANDS=$(abspath $(HANDOFF_DIR)/flow/m7_bands.txt))
+	python3 scripts/abstract_m7.py $(HANDOFF_DIR)/flow/gtu_raw.lef $(HANDOFF_DIR)/flow/m7_bands.txt $@
+
+# The timing models take the SDC without its driving cell, which the model
+# would otherwise count into every arc.
+$(HANDOFF_DIR)/flow/gtu_func_views.sdc: constraints/gtu_func.sdc
+	mkdir -p $(HANDOFF_DIR)/flow
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/gtu_%.lib $(HANDOFF_DIR)/gtu_%.spef: $(FLOW_DIR)/final.stamp $(HANDOFF_DIR)/flow/gtu_func_views.sdc \
+		scripts/handoff_timing.tcl
+	$(call handoff_session,scripts/handoff_timing.tcl,timing_$*, \
+	  HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/flow/gtu_func_views.sdc) \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/gtu_$*.spef) HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/gtu_$*.lib))
+
+# The views read back in OpenROAD against each other, and the fast model against the slow
+handoff_check = status=0; \
+	$(call handoff_check_session,$(1)) || status=1; \
+	grep -h "^PASS\|^MISS\|^signal pins" $(1)/flow/logs/asap7/gtu/base/check.log || status=1; \
+	python3 scripts/handoff_corners.py $(1)/gtu_SS.lib $(1)/gtu_FF.lib || status=1; \
+	exit $$status
+handoff-check: handoff
+	$(call handoff_check,$(HANDOFF_DIR))
+
+# The same check on the abstract before its M7 and M9 obstructions were cut, and
+# with the slow model as the fast one, must fail.
+HANDOFF_BAD = $(HANDOFF_DIR)/bad
+handoff-check-bad: handoff
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp $(HANDOFF_DIR)/flow/gtu_raw.lef $(HANDOFF_BAD)/gtu.lef
+	sed 's/^library (gtu_SS)/library (gtu_FF)/' $(HANDOFF_DIR)/gtu_SS.lib > $(HANDOFF_BAD)/gtu_FF.lib
+	ln -s $(abspath $(addprefix $(HANDOFF_DIR)/,gtu_SS.lib gtu.v gtu_func.sdc gtu_SS.spef gtu_FF.spef)) $(HANDOFF_BAD)/
+	if ( $(call handoff_check,$(HANDOFF_BAD)) ) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  echo "hand-off check passed bad views"; exit 1; \
+	fi
+	grep "^MISS" $(HANDOFF_BAD)/check.log
 
 clean:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(equivalence_dir) build/ci
