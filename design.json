@@ -46,6 +46,8 @@
   "bench": {
     "top": "gtu_tb",
     "files": [
+      "tb/gtu_model.sv",
+      "tb/gtu_bench_pkg.sv",
       "tb/gtu_tb.sv"
     ],
     "inc": [],
@@ -53,7 +55,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=conflict",
+      "+test=enable",
+      "+test=restart",
+      "+test=commit",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=ahb"
     ]
   },
   "spec": "doc/specification.rst",
