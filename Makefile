@@ -16,7 +16,7 @@ FINAL_NETLIST = $(FLOW_DIR)/gtu_final.v
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: floorplan place cts grt route final signoff check-flow-logs check-floorplan \
-	check-floorplan-bad ci-flow signoff-early signoff-ci ci picture picture-routed handoff handoff-check \
+	check-floorplan-bad ci-flow signoff-early signoff-ci model ci picture picture-routed handoff handoff-check \
 	handoff-check-bad clean
 
 floorplan: $(FLOW_DIR)/floorplan.stamp
@@ -82,8 +82,14 @@ ci-flow: check-flow-logs check-floorplan
 signoff-early: place
 	signoff run signoff/gtu.toml --early $(PLACED_DEF)
 
+# the bench, its coverage and mutants; each sign-off run gets its own folder
 signoff-ci:
-	signoff run signoff/gtu.toml --only lock,design,bench
+	signoff run signoff/gtu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out build/signoff_ci
+
+# ordering models, outside CI
+model:
+	$(MAKE) -C model
 
 ci: signoff-ci
 	$(MAKE) ci-flow $(layout_equivalence) signoff-early check-floorplan-bad
