@@ -11,3 +11,6 @@ layout-route8,20 scan ports,gds,60.9,0,7.1,135,0,15945,20603,layout_route7.rst,f
 layout-route9,20 scan ports,gds,72.0,0,2.4,135,0,15945,20603,layout_signoff_full.rst,sign-off figures (setup SS, hold FF); whole sign-off FAIL on bench, power and list entries only
 layout-route10,20 scan ports,gds,60.9,0,10.3,129,0,15945,20603,layout_hold_routed.rst,flow figures after extraction; hold repaired again after routing to 10 ps
 layout-route11,20 scan ports,gds,72.0,0,8.5,129,0,15946,20603,layout_hold_routed.rst,sign-off slack and electrical PASS (setup SS and hold FF); hold repaired again after routing to 15 ps
+synth-lanes16,LANES 16 first full RTL,synthesis,,,,,,17231,,sizing.rst,89491 cells; area includes the SRAMs; synthesis estimate only
+synth-lanes8,LANES 8 first full RTL,synthesis,-71,,,,,17157,,sizing.rst,87467 cells; synthesis's layout estimate misses by 71 ps
+place-lanes8,LANES 8 with 20 scan ports,placement,72.3,0,,,,14966,19460,place_lanes8.rst,ideal clocks at SS with scan flops and OCV; utilization 55.7%
