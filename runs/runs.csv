@@ -14,3 +14,13 @@ layout-route11,20 scan ports,gds,72.0,0,8.5,129,0,15946,20603,layout_hold_routed
 synth-lanes16,LANES 16 first full RTL,synthesis,,,,,,17231,,sizing.rst,89491 cells; area includes the SRAMs; synthesis estimate only
 synth-lanes8,LANES 8 first full RTL,synthesis,-71,,,,,17157,,sizing.rst,87467 cells; synthesis's layout estimate misses by 71 ps
 place-lanes8,LANES 8 with 20 scan ports,placement,72.3,0,,,,14966,19460,place_lanes8.rst,ideal clocks at SS with scan flops and OCV; utilization 55.7%
+layout-grtfix-base,20 scan ports,grt,51.1,0,20.0,129,,15954,20603,layout_grtfix1.rst,route11 again on 4 threads; flow figures at global route
+layout-grtfix-m4,20 scan ports,grt,29.7,0,20.0,61,,16016,20664,layout_grtfix1.rst,M4 keeps 85% in global routing; placement and tree of grtfix-base
+layout-grtfix-column,20 scan ports,grt,39.1,0,20.0,6,,16037,20685,layout_grtfix2.rst,M4 at 85% and soft blockages over bank 3 north and south of the field; placed +33.2 ps
+layout-grtfix-rounds,20 scan ports,grt,39.1,0,20.0,6,,16037,20685,layout_grtfix1.rst,as grtfix-column with 100 router rounds; router stopped after 26 as before
+layout-grtfix-column-m4,20 scan ports,grt,25.8,0,20.0,18,,16068,20717,layout_grtfix1.rst,as grtfix-column with M4 at 90%
+layout-grtfix-pair,20 scan ports,grt,-43.2,-77.6,20.0,29,,16000,20648,layout_grtfix2.rst,soft blockages over the whole second pair; placed +73.2 ps
+layout-grtfix-pair-m4,20 scan ports,grt,-20.2,-89.3,-14.6,22,,16018,20666,layout_grtfix1.rst,as grtfix-pair with M4 at 90%
+layout-grtfix-two-columns,20 scan ports,grt,18.4,0,20.0,19,,15922,20570,layout_grtfix2.rst,grtfix-column plus the channel's west halo and first rows; placed +91.2 ps
+layout-grtfix-density,20 scan ports,place,,,,,,,,layout_grtfix2.rst,30% partial blockages over the second pair; stopped in detailed placement (DPL-0033)
+
