@@ -69,7 +69,9 @@ A word is checked in this order, and counted at most once:
 3. An event whose ``ts`` is below the link watermark ``W[N]`` is late. It is
    dropped and increments ``LATE_COUNT[N]``.
 
-Dropped words do not change ``W[N]``. Words on one link carry nondecreasing
+Dropped words do not change ``W[N]``. The parity and kind checks come before
+the window check, so a bad word beyond the window is dropped at once rather
+than held off. Words on one link carry nondecreasing
 timestamps, and timestamps do not wrap within a run.
 
 Trigger word
@@ -186,7 +188,8 @@ Reset alone       Effect
                   them. Every
                   ``link<N>_ready`` is 0 from the moment the reset asserts,
                   because it is the ready register ANDed with the reset level.
-                  ``trig_valid`` is 0. The shadow keeps its contents. A commit
+                  ``trig_valid`` is 0 and the sequencer state is 0. The shadow
+                  keeps its contents. A commit
                   or a core read that is in flight ends with ERROR, unless
                   the core acknowledged it before the reset asserted, and no
                   commit is half loaded.

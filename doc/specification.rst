@@ -44,7 +44,8 @@ and an event with timestamp ``t`` sets it to ``max(W[N], t)``. The update
 happens when the word enters the sorter, not when it arrives at the port.
 
 The global watermark ``G`` is the minimum of ``W[N]`` over the enabled links.
-With no link enabled, nothing is released. The release pointer ``R`` is the
+With no link enabled, nothing is released, and ``G`` (``WATERMARK``) keeps
+its last value. The release pointer ``R`` is the
 next design cycle to evaluate. Design cycle ``R`` is evaluated, and ``R``
 incremented, in a clock in which all of these hold:
 
@@ -139,10 +140,14 @@ The testbench holds the design to these figures:
 =================================== ======= =====================================================
 Figure                              Value   Condition
 =================================== ======= =====================================================
-release latency                     14      clocks from the edge that transfers a releasing
+release latency                     16      clocks from the edge that transfers a releasing
                                             watermark to the first edge at which the receiver
                                             samples the trigger word of that design cycle,
-                                            when ``R`` had caught up with ``G`` (limit 16)
+                                            when ``R`` had caught up with ``G`` (limit 16);
+                                            14 with ``LANES`` = 16, and with 8 lanes 15 for a
+                                            watermark alone and 16 for one that follows an
+                                            event of its own link, which waits for its lane's
+                                            turn
 sustained ingress                   1.0     events entering the sorter per lane per clock, with
                                             every link offering an event each clock and no bank
                                             conflict (link N at design cycle d + N); with
@@ -188,7 +193,10 @@ the ingress buffers, the 2,048 row valid bits and the 57 counters. Neither
 setting reaches 50,000, and 8 lanes comes nearer, so the shipped
 configuration is ``LANES`` = 8. Links 2k and 2k+1 then share lane k, each
 lane still takes one event per clock, and each link is accepted at up to
-half an event per clock. The sorter stays built for 16 inputs with the
+half an event per clock. The shared lane also costs up to two clocks of
+release latency, which then reaches the limit of 16 clocks with no margin.
+The layout closed timing with no extra wire stage, so that margin was not
+needed. The sorter stays built for 16 inputs with the
 unused ones tied off, so the same RTL builds with 16 lanes.
 
 Memories
@@ -241,7 +249,9 @@ reloaded with the new ``COUNT`` of the current state. In the hardware the mask
 and value load one clock before the next state and the count, and the reload
 takes priority over that clock's decrement. A commit that starts a run has
 ``D = S``. The trigger word of ``D - 1`` shows the count left by the old
-program's step, not the reloaded one.
+program's step, not the reloaded one. A commit that stops the run loads the
+program as well, so design cycles released before the stop from ``D`` on are
+evaluated with the new program and a reloaded running count.
 
 Floorplan and clocking
 ----------------------
