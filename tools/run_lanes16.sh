@@ -12,7 +12,7 @@ status=0
 for plusargs in "+test=workload +lanes=16" "+test=latency" "+test=conflict" "+test=random +seed=1" "+test=enable"; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     log="$out/$name.log"
-    timeout 1200 poppy sim --threads "$threads" -f tb/gtu_tb.f tests/gtu_lanes16.sv --top gtu_tb_lanes16 \
+    timeout 1200 poppy sim --threads "$threads" -f tb/gtu_tb.f tb/gtu_lanes16.sv --top gtu_tb_lanes16 \
         --seed 1 $plusargs +period_ns=1 > "$log" 2>&1
     code=$?
     last=$(grep -v '^\s*$' "$log" | tail -1)
