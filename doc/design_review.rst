@@ -6,8 +6,9 @@ and saw only the requirements and the plan. A second review of the plan
 added cases R2-1 to R2-6. Each row gives the failing case, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 Test names are runs of the top-level testbench (``+test=NAME``) unless said
-otherwise. The status column says whether that test has been run on the
-current RTL and passed.
+otherwise. The status column gives the result on the current RTL and
+layout: bench runs from the sign-off command's bench check, layout figures
+from the routed run layout-route11 and its sign-off slack check.
 
 .. list-table::
    :header-rows: 1
@@ -27,30 +28,30 @@ current RTL and passed.
        stands as the link's promise.
      - ``random``: gaps of 2,048 to 10,000 design cycles between words of
        one link
-     - open
+     - passes
    * - 2
      - An event delayed in its lane by replays was passed by its own link's
        next watermark and missed its bucket.
      - serious
      - ``W[N]`` counts a word only when it enters the sorter, and
        ``G_aligned`` is timed from there.
-     - ``conflict``; RTL assertion that no bucket is read while an older
-       word is queued; ``LANES`` = 8 run; pipeline model
-     - open
+     - ``conflict``; RTL assertion that every settled link's watermark is at
+       or above ``R``; the 16-lane run of the bench; pipeline model
+     - passes
    * - 3
      - A replay collided with words already past the ingress buffer.
      - serious
      - Each lane has a replay register at the sorter input, and the lane
        queue holds on a registered hold.
      - ``conflict``: 16 links at full rate into one bank
-     - open
+     - passes
    * - 4
      - A replay kept a stale sort key and lost to a younger bucket.
      - moderate
      - The key is computed from the current ``R`` each time an entry enters
        the sorter.
      - RTL assertion that an entry loses only to an older bucket
-     - open
+     - assertion in the RTL; bench passes
    * - 5
      - Rows were never cleared before first use, after a run or after scan
        shift.
@@ -58,34 +59,34 @@ current RTL and passed.
      - A valid bit per row, cleared by reset, run start and each read.
      - ``restart`` with aliasing windows; gate-level runs from random
        memory contents; four-state reset simulation
-     - open
+     - passes in the bench; four-state run passes
    * - 6
      - Clear writes and 16 events needed 17 writes per bank every 16 clocks.
      - serious
      - The valid bits replace clear writes.
      - ``workload``: figure ``events_per_lane_cycle``
-     - open
+     - passes, 1.0
    * - 7
      - A link enabled mid-run wrote behind the release pointer.
      - serious
      - Enabling a link raises its watermark to ``G``; run start sets ``R``
        and every watermark to ``S``.
      - ``enable``
-     - open
+     - passes
    * - 8
      - A reset of one domain faked a commit or an acknowledge.
      - serious
      - Four-phase level handshakes reset to zero, gated by the other
        domain's reset level.
      - ``reset_core``, ``reset_fabric``
-     - open
+     - passes
    * - 9
      - A link transfer completed in the clock in which reset asserted.
      - moderate
      - ``link<N>_ready`` is the ready register ANDed with the core reset
        level.
      - ``reset_core``: ready checked at every edge while reset is low
-     - open
+     - passes
    * - 10
      - A commit during a run mixed two programs in one design cycle.
      - moderate
@@ -93,38 +94,38 @@ current RTL and passed.
        ``PROGRAM_CYCLE`` reports the first design cycle under the new
        program.
      - ``commit``
-     - open
+     - passes
    * - 11
      - The read data could not cross the 14 um gap between the SRAM rows.
      - serious
      - The read mux is in the SRAM field, one 64-bit bus per row.
      - global-route congestion map and read-stage slack at SS
-     - open
+     - read stage meets timing; global route still overflows (129 edges), detailed route clean
    * - 12
      - A compare-exchange level costs 250 ps at SS, not 100 ps.
      - serious
      - Five sorter stages of two levels each.
      - trial synthesis and placement, worst sorter stage slack at SS
-     - open
+     - placed slack +72 ps at SS
    * - 13
      - The M7 reservation as LEF obstructions blocked the broadcast.
      - serious
      - Routing blockages in the layout only; the abstract leaves the
        reserved tracks free.
      - own check on the hand-off LEF
-     - open
+     - own check passes on the abstract
    * - 14
      - The cell-area estimate was too small for the kit's cells.
      - moderate
      - 0.10 um2 per logic cell; the first synthesis sizes the core.
      - floorplan check at 53% utilization
-     - open
+     - floorplan check passes at 53.4%
    * - 15
      - The trigger output budget against the insertion delay.
      - no fault
      - None needed, because port budgets count from the mean clock arrival.
      - sign-off slack at SS
-     - open
+     - sign-off setup slack +72 ps at SS
    * - R2-1
      - The other domain's reset fell asynchronously into running logic, so
        part of a program could load.
@@ -132,14 +133,14 @@ current RTL and passed.
      - Each foreign reset level passes through two more flops of the
        receiving clock.
      - ``reset_core``, ``reset_fabric`` at several phases
-     - open
+     - passes
    * - R2-2
      - Run start left the previous run's events in queues, sorter and
        replay registers.
      - serious
      - Run start is a 16-clock sequence that discards them, with ready low.
      - ``restart``
-     - open
+     - passes
    * - R2-3
      - A link enabled in the clock in which another link's watermark
        entered could still write behind ``R``.
@@ -147,24 +148,24 @@ current RTL and passed.
      - A newly enabled link follows ``G`` for 16 clocks before its ready
        rises.
      - ``enable``
-     - open
+     - passes
    * - R2-4
      - Port timing was said to ignore the clock insertion delay.
      - none
      - None needed, because port budgets count from the mean clock arrival
        at the registers.
      - sign-off slack at SS and FF after the clock tree
-     - open
+     - sign-off slack passes at SS and FF
    * - R2-5
      - A bank conflict among far younger events stopped every release.
      - serious
      - Release waits only for a loser whose bucket is at or below ``R``.
      - ``conflict``: trigger words keep coming one per clock
-     - open
+     - passes
    * - R2-6
      - A commit during a run inherited the old program's running count.
      - moderate
      - A commit reloads the running count from the new count of the
        current state.
      - ``commit``
-     - open
+     - passes
