@@ -50,7 +50,8 @@ $(FINAL_NETLIST): $(FLOW_DIR)/final.stamp
 # the project's own checks where their fragment is present. MAKE_COMMAND in
 # place of MAKE keeps make -n from running the sign-off.
 SIGNOFF_ARGS ?= --record
-signoff: final
+# the own M7 check reads the hand-off abstract, so the views come first
+signoff: final handoff
 	status=0; \
 	signoff run signoff/gtu.toml -D synth_dir=$(SYNTH_DIR) -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE_COMMAND) --no-print-directory -q own-checks > /dev/null 2>&1; \
