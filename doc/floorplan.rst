@@ -95,17 +95,17 @@ power grid keeps its M7 straps in the free 8.5 um between the bands.
 Power grid
 ----------
 
-=========== ========= ======== ========= =========================================
-Layer       Direction Width    Pitch     Role
-=========== ========= ======== ========= =========================================
-M1, M2      rows      0.018 um 0.54 um   rails along the cell rows
-M5          vertical  0.12 um  5.4 um    straps down to the rails
+=========== ========== ======== ========= =========================================
+Layer       Direction  Width    Pitch     Role
+=========== ========== ======== ========= =========================================
+M1, M2      rows       0.018 um 0.54 um   rails along the cell rows
+M5          vertical   0.12 um  5.4 um    straps down to the rails
 M6          horizontal 0.288 um 5.4 um
-M7          vertical  0.288 um 12.8 um   between the reserved M7 bands
-M8          horizontal 0.8 um  10.8 um
-M9          vertical  1.6 um   21.6 um   the block's supply pins
-M5 on SRAMs vertical  0.12 um  1.68 um   across each SRAM's M4 supply pins
-=========== ========= ======== ========= =========================================
+M7          vertical   0.288 um 12.8 um   between the reserved M7 bands
+M8          horizontal 0.8 um   10.8 um
+M9          vertical   1.6 um   21.6 um   the block's supply pins
+M5 on SRAMs vertical   0.12 um  1.68 um   across each SRAM's M4 supply pins
+=========== ========== ======== ========= =========================================
 
 Pitches are each net's (one VDD and one VSS strap per pitch). The pitches come
 from the 2% drop limit at SS (12.6 mV of 0.63 V). We take 100 mW for the

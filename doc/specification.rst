@@ -199,6 +199,15 @@ The layout closed timing with no extra wire stage, so that margin was not
 needed. The sorter stays built for 16 inputs with the
 unused ones tied off, so the same RTL builds with 16 lanes.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 204285a, after the first whole layout and
+sign-off runs called for no RTL change: the routed block meets timing at
+both corners with the RTL as it stands. From there an RTL change needs a
+reason from a report, a review or a failing test, and its run record says
+which. The outline at freeze is 267.84 x 133.92 um (core 265.68 x 131.76 um).
+
 Memories
 --------
 

@@ -8,10 +8,10 @@ gates on the register tree. Five ways of hanging them were run on the trial
 netlist, each to GDS; figures are the flow's, on the extracted layout at the
 slow corner.
 
-======== ===================================== ======== ======== ========= ========
-Run      SRAM gates hung by                    offset   SRAM     skew, all hold
-                                                        spread   sinks     buffers
-======== ===================================== ======== ======== ========= ========
+======== ====================================== ======== ======== ========= ========
+Run      SRAM gates hung by                     offset   SRAM     skew, all hold
+                                                         spread   sinks     buffers
+======== ====================================== ======== ======== ========= ========
 route1   each on the tree net nearest in        -40.9 ps 50.2 ps  87.5 ps   3.0 %
          arrival
 route2   as route1, with a delay cell sized     -27.7 ps 35.3 ps  64.6 ps   3.0 %
@@ -22,7 +22,7 @@ route4   as route3, SDC read before hanging     -40.4 ps 31.7 ps  76.6 ps   3.1 
 route5   as route4, two taps a net at most      +45.9 ps 138.9 ps 138.9 ps  4.5 %
 route6   one tap, a buffer a column of banks,   -23.4 ps 7.9 ps   46.4 ps   3.1 %
          a delay cell a gate
-======== ===================================== ======== ======== ========= ========
+======== ====================================== ======== ======== ========= ========
 
 In route1 to route5 each gate hung on a tree net of its own choice, and the
 nets with the right arrival were the upper ones (``clknet_0_core_clk``,
