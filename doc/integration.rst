@@ -9,10 +9,11 @@ These notes give the chip team what it needs to place, route and time the
 block. The port behaviour is in the Kniphofia-GTU interface document, and the
 floorplan in Floorplan, power grid and scan.
 
-The block is not signed off yet. The figures below come from the routed layout
-of run ``layout-route11`` (record: Hold repair on the routed layout), on which
-the sign-off command passed slack and electrical checks with 72.0 ps of setup
-slack at SS and 8.5 ps of hold slack at FF.
+The figures below come from the routed layout of run ``layout-route11``
+(record: Hold repair on the routed layout). A clean checkout rebuilt the same
+layout, with the same slack, and the whole sign-off run on it passed (record:
+Whole sign-off from a clean checkout): 72.0 ps of setup slack at SS and
+8.5 ps of hold slack at FF, and 1.36% static drop on VDD.
 
 Views
 -----
@@ -168,9 +169,11 @@ block's M8 mesh is obstructed in the abstract.
 The block's static drop limit is 2% of 0.63 V (12.6 mV) at SS, with each SRAM
 bank at 1.5 mW. The chip's drop to the block's M9 pins adds to the block's
 own, so the chip must budget its grid and bumps for the sum. The floorplan's
-estimate for the block's straps is 0.65%. The sign-off drop on this layout was
-not measured, because the power check needs the testbench's workload, which did
-not run.
+estimate for the block's straps was 0.65%. The sign-off run measured 1.36% on
+VDD (8.54 mV, worst at bank 9's SRAM) and 1.13% on VSS, fed at the M9 pins
+with ideal supplies, at 69.6 mW on the testbench's workload. That leaves the
+chip about 0.64% of the 2% for its own grid, if the block's limit is read as
+the whole budget.
 
 Reset
 -----
