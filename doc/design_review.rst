@@ -59,7 +59,7 @@ from the routed run layout-route11 and its sign-off slack check.
      - A valid bit per row, cleared by reset, run start and each read.
      - ``restart`` with aliasing windows; gate-level runs from random
        memory contents; four-state reset simulation
-     - passes in the bench; four-state run passes
+     - passes in the bench, in gate-level runs from random starts and in the four-state reset run
    * - 6
      - Clear writes and 16 events needed 17 writes per bank every 16 clocks.
      - serious
