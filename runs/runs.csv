@@ -24,3 +24,4 @@ layout-grtfix-pair-m4,20 scan ports,grt,-20.2,-89.3,-14.6,22,,16018,20666,layout
 layout-grtfix-two-columns,20 scan ports,grt,18.4,0,20.0,19,,15922,20570,layout_grtfix2.rst,grtfix-column plus the channel's west halo and first rows; placed +91.2 ps
 layout-grtfix-density,20 scan ports,place,,,,,,,,layout_grtfix2.rst,30% partial blockages over the second pair; stopped in detailed placement (DPL-0033)
 signoff-clean,LANES 8 with 20 scan ports,signoff,72.0,0,8.5,129,0,15955,20449,signoff_clean.rst,make signoff on a clean checkout of a761602; SIGNOFF PASS
+signoff-clean2,LANES 8 with 20 scan ports,signoff,72.0,0,8.5,129,0,15955,20449,signoff_clean.rst,make signoff on a clean checkout of e85e18c; SIGNOFF PASS and every own check passed

@@ -52,3 +52,12 @@ against the planned 30, and the release latency of 16 clocks with 8 lanes
 meets its limit with no margin. Four mutants survive, three of them in
 logic that 8 lanes never reach (sorter and bank-select entries 8 to 15) or
 that a 32 ns reset hides. The timing models cover ``func`` mode only.
+
+Second run
+----------
+
+A second ``make signoff`` on a clean checkout of commit e85e18c, which builds
+the hand-off views before the checks, gave the same sign-off figures and
+``SIGNOFF PASS``, and this time every own check passed in the same run,
+the M7 check included (abstract free of the reserved bands). The recorded
+figures in the sign-off table were identical.
