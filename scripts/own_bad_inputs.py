@@ -11,6 +11,8 @@ usage: own_bad_inputs.py KIND IN OUT [MORE]
   m7-abstract DEF OUT                an abstract LEF with an M7 obstruction over that band
   clock-skew DEF OUT                 six buffers in front of one SRAM's read clock pin
   outline DEF OUT                    the die 5% wider than placed
+  no-port-delays SDC OUT             no input or output delay on the link and trigger ports
+  state-multicycle SDC OUT           the sequencer's state loop given two cycles
 """
 
 import re
@@ -174,6 +176,29 @@ def outline(definition, out):
     open(out, "w").write(text[:match.start()] + f"DIEAREA ( {x0} {y0} ) ( {wider} {y1} ) ;" + text[match.end():])
 
 
+def no_port_delays(constraints, out):
+    port_sets = ("$link_inputs", "$link_outputs", "$trigger_outputs", "$core_inputs", "$core_outputs")
+    kept = []
+    dropped = 0
+    for line in open(constraints):
+        words = line.split()
+        if words and words[0] in ("set_input_delay", "set_output_delay") and words[-1] in port_sets:
+            dropped += 1
+            continue
+        kept.append(line)
+    if not dropped:
+        fail("no delay on the link or trigger ports")
+    open(out, "w").write("".join(kept))
+    print(f"{dropped} port delays dropped")
+
+
+def state_multicycle(constraints, out):
+    state = r"[get_cells -regexp {.*u_sequencer\.state\[[0-9]+\].*}]"
+    text = open(constraints).read()
+    text += f"\nset_multicycle_path -setup 2 -from {state} -to {state}\n"
+    open(out, "w").write(text)
+
+
 KINDS = {
     "scan-link": scan_link,
     "cut-register": cut_register,
@@ -183,6 +208,8 @@ KINDS = {
     "m7-abstract": m7_abstract,
     "clock-skew": clock_skew,
     "outline": outline,
+    "no-port-delays": no_port_delays,
+    "state-multicycle": state_multicycle,
 }
 
 if __name__ == "__main__":
