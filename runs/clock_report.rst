@@ -142,17 +142,14 @@ We ran the clock and timing cases of ``make own-checks-selftest`` on the
 reference layout with the hand-off SPEF (10 minutes 22 seconds). Each bad
 input missed as it must:
 
-========================================== ===================================
-Bad input                                  Miss
-========================================== ===================================
-six buffers before one SRAM ``rclk``       ``MISS clock_skew_core 188.8 ps at
-(``make clock-report``, four runs)         SS func``, and the target failed
-SDC without the link and trigger delays    ``MISS clock_groups 1 empty sink
-                                           groups at SS func (... port 0 ...)``
-multicycle path of 2 on the state loop     ``MISS state_loop_single_cycle
-                                           1247.3 ps slack ... capture core_clk
-                                           2000.0 ps``
-========================================== ===================================
+============================================= ===================================================
+Bad input                                     Miss
+============================================= ===================================================
+six buffers before one SRAM read clock pin,   clock_skew_core 188.8 ps at SS func, and the
+through ``make clock-report`` (four runs)     target failed
+SDC without the link and trigger delays       clock_groups, 1 empty sink group (port 0)
+multicycle path of 2 on the state loop        state_loop_single_cycle, capture edge 2000.0 ps
+============================================= ===================================================
 
 The other cases of the self-test (reset, scan, layout checks) were not rerun,
 since nothing they read has changed.
