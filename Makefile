@@ -106,8 +106,11 @@ doc/gtu_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	PLACED_DEF=$(FINAL_DEF) PICTURE=$@ $(picture_tcl) scripts/layout_picture.tcl
 
 # Hand-off views for chip integration, from the routed block
-handoff: $(addprefix $(HANDOFF_DIR)/,gtu.gds gtu.lef gtu.v gtu_func.sdc gtu_shift.sdc) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gtu_$(corner).lib $(HANDOFF_DIR)/gtu_$(corner).spef)
+HANDOFF_MODES = func shift
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),gtu_$(mode)_$(corner).lib))
+HANDOFF_VIEWS = gtu.gds gtu.lef gtu.v gtu_func.sdc gtu_shift.sdc $(HANDOFF_MODELS) \
+	$(foreach corner,$(HANDOFF_CORNERS),gtu_$(corner).spef)
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 $(HANDOFF_DIR)/gtu.gds: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR)
@@ -127,39 +130,59 @@ $(HANDOFF_DIR)/gtu.lef: $(FLOW_DIR)/final.stamp scripts/handoff_abstract.tcl scr
 	  HANDOFF_RAW_LEF=$(abspath $(HANDOFF_DIR)/flow/gtu_raw.lef) HANDOFF_BANDS=$(abspath $(HANDOFF_DIR)/flow/m7_bands.txt))
 	python3 scripts/abstract_m7.py $(HANDOFF_DIR)/flow/gtu_raw.lef $(HANDOFF_DIR)/flow/m7_bands.txt $@
 
-# The timing models take the SDC without its driving cell, which the model
-# would otherwise count into every arc.
-$(HANDOFF_DIR)/flow/gtu_func_views.sdc: constraints/gtu_func.sdc
+$(HANDOFF_DIR)/gtu_%.spef: $(FLOW_DIR)/final.stamp scripts/handoff_parasitics.tcl
+	mkdir -p $(HANDOFF_DIR)/flow
+	$(call handoff_session,scripts/handoff_parasitics.tcl,parasitics_$*, \
+	  HANDOFF_CORNER=$* HANDOFF_SPEF=$(abspath $@))
+
+# The timing models take each mode's SDC without its driving cell, which the
+# model would otherwise count into every arc.
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/flow/gtu_$(mode)_views.sdc): $(HANDOFF_DIR)/flow/gtu_%_views.sdc: \
+		constraints/gtu_%.sdc
 	mkdir -p $(HANDOFF_DIR)/flow
 	grep -v "^set_driving_cell" $< > $@
 
-$(HANDOFF_DIR)/gtu_%.lib $(HANDOFF_DIR)/gtu_%.spef: $(FLOW_DIR)/final.stamp $(HANDOFF_DIR)/flow/gtu_func_views.sdc \
-		scripts/handoff_timing.tcl
-	$(call handoff_session,scripts/handoff_timing.tcl,timing_$*, \
-	  HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/flow/gtu_func_views.sdc) \
-	  HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/gtu_$*.spef) HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/gtu_$*.lib))
+handoff_model = $(call handoff_session,scripts/handoff_timing.tcl,timing_$(1)_$(2), \
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/flow/gtu_$(1)_views.sdc) \
+	HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/gtu_$(2).spef) HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/gtu_$(1)_$(2).lib))
 
-# The views read back in OpenROAD against each other, and the fast model against the slow
+$(HANDOFF_DIR)/gtu_func_%.lib: $(HANDOFF_DIR)/gtu_%.spef $(HANDOFF_DIR)/flow/gtu_func_views.sdc scripts/handoff_timing.tcl
+	$(call handoff_model,func,$*)
+
+$(HANDOFF_DIR)/gtu_shift_%.lib: $(HANDOFF_DIR)/gtu_%.spef $(HANDOFF_DIR)/flow/gtu_shift_views.sdc scripts/handoff_timing.tcl
+	$(call handoff_model,shift,$*)
+
+# The views read back in OpenROAD against each other, and each mode's fast
+# model against its slow one
 handoff_check = status=0; \
 	$(call handoff_check_session,$(1)) || status=1; \
 	grep -h "^PASS\|^MISS\|^signal pins" $(1)/flow/logs/asap7/gtu/base/check.log || status=1; \
-	python3 scripts/handoff_corners.py $(1)/gtu_SS.lib $(1)/gtu_FF.lib || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+	  python3 scripts/handoff_corners.py $(1)/gtu_$${mode}_SS.lib $(1)/gtu_$${mode}_FF.lib || status=1; \
+	done; \
 	exit $$status
 handoff-check: handoff
 	$(call handoff_check,$(HANDOFF_DIR))
 
-# The same check on the abstract before its M7 and M9 obstructions were cut, and
-# with the slow model as the fast one, must fail.
+# The same check on the abstract before its M7 and M9 obstructions were cut,
+# and with each mode's slow model in place of its fast one, must fail on each.
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 handoff-check-bad: handoff
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	cp $(HANDOFF_DIR)/flow/gtu_raw.lef $(HANDOFF_BAD)/gtu.lef
-	sed 's/^library (gtu_SS)/library (gtu_FF)/' $(HANDOFF_DIR)/gtu_SS.lib > $(HANDOFF_BAD)/gtu_FF.lib
-	ln -s $(abspath $(addprefix $(HANDOFF_DIR)/,gtu_SS.lib gtu.v gtu_func.sdc gtu_SS.spef gtu_FF.spef)) $(HANDOFF_BAD)/
+	for mode in $(HANDOFF_MODES); do \
+	  sed "s/^library (gtu_$${mode}_SS)/library (gtu_$${mode}_FF)/" $(HANDOFF_DIR)/gtu_$${mode}_SS.lib \
+	    > $(HANDOFF_BAD)/gtu_$${mode}_FF.lib; \
+	done
+	ln -s $(abspath $(addprefix $(HANDOFF_DIR)/,$(filter-out %_FF.lib,$(HANDOFF_MODELS)) \
+	  gtu.v gtu_func.sdc gtu_SS.spef gtu_FF.spef)) $(HANDOFF_BAD)/
 	if ( $(call handoff_check,$(HANDOFF_BAD)) ) > $(HANDOFF_BAD)/check.log 2>&1; then \
 	  echo "hand-off check passed bad views"; exit 1; \
 	fi
 	grep "^MISS" $(HANDOFF_BAD)/check.log
+	for key in abstract_m9_free abstract_m7_open $(foreach mode,$(HANDOFF_MODES),model_corners_gtu_$(mode)); do \
+	  grep -q "^MISS $$key " $(HANDOFF_BAD)/check.log || { echo "hand-off check passed bad views on $$key"; exit 1; }; \
+	done
 
 clean:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(equivalence_dir) build/ci

@@ -7,6 +7,16 @@ set dbu [$block getDbUnitsPerMicron]
 
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_RAW_LEF)
 
+# Our own first line in place of the writer's, which names its build
+set handle [open $::env(HANDOFF_RAW_LEF)]
+set text [read $handle]
+close $handle
+regsub {^#[^\n]*\n} $text "" text
+set handle [open $::env(HANDOFF_RAW_LEF) w]
+puts $handle "# gtu abstract, written by make handoff"
+puts -nonewline $handle $text
+close $handle
+
 # The final DEF drops the routing blockages, so the bands come from the database.
 set bands [open $::env(HANDOFF_BANDS) w]
 set count 0

@@ -85,9 +85,14 @@ verdict abstract_m9_free [expr { "M9" ni $top_metal }] \
 verdict abstract_m7_open [expr { "M7" in $top_metal && "M7" ni $covered }] \
   "[llength [lsearch -all $top_metal M7]] M7 obstructions, none over the whole block"
 
-# Timing models, one library a corner
-foreach model [lsort [glob -nocomplain $views/gtu_*.lib]] {
-  set name [file rootname [file tail $model]]
+# Timing models, one library for each mode and corner
+foreach file $::env(HANDOFF_MODELS) {
+  set name [file rootname $file]
+  set model $views/$file
+  if { ![file exists $model] } {
+    verdict model_pins_$name 0 "no $model"
+    continue
+  }
   read_liberty $model
   set cell [[sta::find_liberty $name] find_liberty_cell gtu]
   set lib_pins {}

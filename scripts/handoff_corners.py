@@ -7,6 +7,7 @@ such arc of FAST.lib must be shorter than the same arc of SLOW.lib.
 usage: handoff_corners.py SLOW.lib FAST.lib
 """
 
+import os
 import re
 import sys
 
@@ -51,7 +52,8 @@ def main():
     ratio = sum(fast[key] / slow[key] for key in common if slow[key] > 0) / max(len(common), 1)
     met = bool(common) and not not_faster and set(slow) == set(fast)
     verdict = "PASS" if met else "MISS"
-    print(f"{verdict} model_corners {len(not_faster)} of {len(common)} output and clock tree arcs "
+    name = os.path.basename(sys.argv[2]).rsplit(".", 1)[0].rsplit("_", 1)[0]
+    print(f"{verdict} model_corners_{name} {len(not_faster)} of {len(common)} output and clock tree arcs "
           f"not faster at FF, mean FF/SS {ratio:.2f}; {len(set(slow) ^ set(fast))} arcs in one model only")
     for key in not_faster[:5]:
         print(f"  {key}: SS {slow[key]} FF {fast[key]}")

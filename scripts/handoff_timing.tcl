@@ -1,9 +1,10 @@
-# Parasitics and timing model of the routed block at one corner
-# Each corner runs in a session of its own: with several corners loaded, the
-# fast model got the slow corner's clock-to-output.
+# Timing model of the routed block in one mode at one corner
+# Each model is written in a session of its own: with several corners loaded,
+# the fast model got the slow corner's clock-to-output.
 
 read_db $::env(HANDOFF_ODB)
 
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 switch $corner {
   SS { set libraries $::env(SLOW_LIB_FILES) }
@@ -15,10 +16,6 @@ foreach library $libraries {
   read_liberty $library
 }
 
-# ASAP7 has one set of extraction rules, so every corner gets the same RC.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(HANDOFF_SPEF)
-
 # The SDC's loads are timed right only with the SPEF read after them.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
@@ -26,4 +23,27 @@ read_spef $::env(HANDOFF_SPEF)
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name gtu_$corner -cell_name gtu $::env(HANDOFF_LIB)
+
+# Port budget references
+# The SDC counts every port delay from one register's clock pin. Its early and
+# late arrival turn the budgets into fixed delays for a timer without the helper.
+foreach clock {core_clk fabric_clk} {
+  set pin [lindex [at_mean_arrival $clock] end]
+  puts [format "port budget reference %s %s early %.1f late %.1f mean %.1f" $clock [get_full_name $pin] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [mean_clock_arrival $clock]]
+}
+
+set model $::env(HANDOFF_LIB)
+write_timing_model -library_name gtu_${mode}_$corner -cell_name gtu $model.written
+
+# The writer's first line names its own build. Our line takes its place, so
+# that the committed copy of the model compares equal across tool updates.
+set handle [open $model.written]
+set text [read $handle]
+close $handle
+regsub {^/\*[^\n]*\*/\n} $text "" text
+set handle [open $model w]
+puts $handle "/* gtu timing model, $mode mode at $corner, written by make handoff */"
+puts -nonewline $handle $text
+close $handle
+file delete $model.written
