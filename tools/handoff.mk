@@ -17,4 +17,5 @@ handoff_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 handoff_check_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1))/flow \
 	OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(NUM_CORES) HANDOFF_VIEWS=$(abspath $(1)) \
+	HANDOFF_MODELS="$(HANDOFF_MODELS)" \
 	run RUN_SCRIPT=$(abspath scripts/handoff_check.tcl) RUN_LOG_NAME_STEM=check > /dev/null
