@@ -109,7 +109,7 @@ doc/gtu_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 HANDOFF_MODES = func shift
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),gtu_$(mode)_$(corner).lib))
 HANDOFF_VIEWS = gtu.gds gtu.lef gtu.v gtu_func.sdc gtu_shift.sdc $(HANDOFF_MODELS) \
-	$(foreach corner,$(HANDOFF_CORNERS),gtu_$(corner).spef)
+	$(foreach corner,$(HANDOFF_CORNERS),gtu_$(corner).spef) gtu_clock_report.txt
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 $(HANDOFF_DIR)/gtu.gds: $(FINAL_GDS)
@@ -151,6 +151,12 @@ $(HANDOFF_DIR)/gtu_func_%.lib: $(HANDOFF_DIR)/gtu_%.spef $(HANDOFF_DIR)/flow/gtu
 
 $(HANDOFF_DIR)/gtu_shift_%.lib: $(HANDOFF_DIR)/gtu_%.spef $(HANDOFF_DIR)/flow/gtu_shift_views.sdc scripts/handoff_timing.tcl
 	$(call handoff_model,shift,$*)
+
+# Clock report of the routed block on the hand-off's own parasitics
+$(HANDOFF_DIR)/gtu_clock_report.txt: $(FINAL_DEF) $(HANDOFF_DIR)/gtu_SS.spef $(HANDOFF_DIR)/gtu_FF.spef
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DIR=$(HANDOFF_DIR)/flow/clock CLOCK_REPORT_DEF=$(FINAL_DEF) \
+	  CLOCK_REPORT_SPEF_SS=$(HANDOFF_DIR)/gtu_SS.spef CLOCK_REPORT_SPEF_FF=$(HANDOFF_DIR)/gtu_FF.spef
+	cp $(HANDOFF_DIR)/flow/clock/clock_report.txt $@
 
 # The views read back in OpenROAD against each other, and each mode's fast
 # model against its slow one
