@@ -19,18 +19,22 @@ foreach library $libraries {
 # The SDC's loads are timed right only with the SPEF read after them.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
+
+# Every port delay counts from the clock pin of the register that the SDC
+# chose while it was read. Its early and late arrival, logged once the SPEF is
+# in, turn the budgets into fixed delays for a timer without the helper.
+set references [dict create]
+foreach clock {core_clk fabric_clk} {
+  dict set references $clock [lindex [at_mean_arrival $clock] end]
+}
+
 read_spef $::env(HANDOFF_SPEF)
 
 report_worst_slack -max
 report_worst_slack -min
-
-# Port budget references
-# The SDC counts every port delay from one register's clock pin. Its early and
-# late arrival turn the budgets into fixed delays for a timer without the helper.
-foreach clock {core_clk fabric_clk} {
-  set pin [lindex [at_mean_arrival $clock] end]
-  puts [format "port budget reference %s %s early %.1f late %.1f mean %.1f" $clock [get_full_name $pin] \
-    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [mean_clock_arrival $clock]]
+dict for {clock pin} $references {
+  puts [format "port budget reference %s %s early %.1f late %.1f" $clock [get_full_name $pin] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 
 set model $::env(HANDOFF_LIB)
