@@ -109,7 +109,7 @@ doc/gtu_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 HANDOFF_MODES = func shift
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),gtu_$(mode)_$(corner).lib))
 HANDOFF_VIEWS = gtu.gds gtu.lef gtu.v gtu_func.sdc gtu_shift.sdc $(HANDOFF_MODELS) \
-	$(foreach corner,$(HANDOFF_CORNERS),gtu_$(corner).spef) gtu_clock_report.txt
+	$(foreach corner,$(HANDOFF_CORNERS),gtu_$(corner).spef) gtu_scan_chains.txt gtu_clock_report.txt
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 $(HANDOFF_DIR)/gtu.gds: $(FINAL_GDS)
@@ -119,6 +119,11 @@ $(HANDOFF_DIR)/gtu.gds: $(FINAL_GDS)
 $(HANDOFF_DIR)/gtu.v: $(FINAL_NETLIST)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# chain order from scan_in to scan_out, as the layout stitched it
+$(HANDOFF_DIR)/gtu_scan_chains.txt: $(FLOW_DIR)/final.stamp
+	mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_RESULTS)/scan_chains.txt $@
 
 $(HANDOFF_DIR)/gtu_func.sdc $(HANDOFF_DIR)/gtu_shift.sdc: $(HANDOFF_DIR)/%: constraints/%
 	mkdir -p $(HANDOFF_DIR)
