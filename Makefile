@@ -17,7 +17,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: floorplan place cts grt route final signoff check-flow-logs check-floorplan \
 	check-floorplan-bad ci-flow signoff-early signoff-ci model ci picture picture-routed handoff handoff-check \
-	handoff-check-bad clean
+	handoff-check-bad views handoff-record clean
 
 floorplan: $(FLOW_DIR)/floorplan.stamp
 
@@ -194,6 +194,21 @@ handoff-check-bad: handoff
 	for key in abstract_m9_free abstract_m7_open $(foreach mode,$(HANDOFF_MODES),model_corners_gtu_$(mode)); do \
 	  grep -q "^MISS $$key " $(HANDOFF_BAD)/check.log || { echo "hand-off check passed bad views on $$key"; exit 1; }; \
 	done
+
+# Committed copies of the small views, which sign-off compares with each
+# build. Refresh them from a new layout by running this target after make handoff.
+VIEWS_DIR = views
+COMMITTED_VIEWS = gtu.lef $(HANDOFF_MODELS)
+views: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/gtu.lef $(VIEWS_DIR)/gtu_*.lib
+	cp $^ $(VIEWS_DIR)/
+
+# Size and SHA-256 of every hand-off view, for the release record
+handoff-record: handoff
+	cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
+	  printf "%-26s %11s  %s\n" $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d " " -f 1); \
+	done | tee release_record.txt
 
 clean:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(equivalence_dir) build/ci
