@@ -70,3 +70,32 @@ reason = "program shadow and read index, held while the request is high and load
 scheme = "qualified"
 from = ["u_control.u_cdc.read_word*"]
 reason = "status word, held while the read acknowledge is high and captured in fabric_clk by the synchronized acknowledge"
+
+# committed hand-off views, refreshed by make views
+[[rebuilt]]
+committed = "views/gtu.lef"
+built = "build/handoff/gtu.lef"
+
+[[rebuilt]]
+committed = "views/gtu_func_SS.lib"
+built = "build/handoff/gtu_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/gtu_func_FF.lib"
+built = "build/handoff/gtu_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/gtu_func_TT.lib"
+built = "build/handoff/gtu_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/gtu_shift_SS.lib"
+built = "build/handoff/gtu_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/gtu_shift_FF.lib"
+built = "build/handoff/gtu_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/gtu_shift_TT.lib"
+built = "build/handoff/gtu_shift_TT.lib"
