@@ -1,68 +1,56 @@
 Integration notes
 =================
 
-Kniphofia-GTU is delivered as one flat ASAP7 block, routed on M1 to M7 with
-its power mesh on M8 and M9. The die is 267.84 x 133.92 um. It holds about
-111,000 standard cells and 16 ``fakeregfile_128x64`` SRAMs, and takes two
+Kniphofia-GTU is delivered as one flat ASAP7 block of 267.84 x 133.92 um,
+routed on M1 to M7 with its power mesh on M8 and M9. It holds about 111,000
+standard cells and 16 ``fakeregfile_128x64`` SRAMs, and takes two
 asynchronous clocks, ``core_clk`` at 1 GHz and ``fabric_clk`` at 500 MHz.
 These notes give the chip team what it needs to place, route and time the
-block. The port behaviour is in the Kniphofia-GTU interface document, and the
-floorplan in Floorplan, power grid and scan.
+block. The port behaviour is in the Kniphofia-GTU interface document, the
+constraints in Timing constraints, and the floorplan in Floorplan, power grid
+and scan.
 
-The figures below come from the routed layout of run ``layout-route11``
-(record: Hold repair on the routed layout). A clean checkout rebuilt the same
-layout, with the same slack, and the whole sign-off run on it passed (record:
-Whole sign-off from a clean checkout): 72.0 ps of setup slack at SS and
-8.5 ps of hold slack at FF, and 1.36% static drop on VDD.
+The views described here were built from the routed layout of run
+``layout-route11``. A clean checkout rebuilt the same layout, and the whole
+sign-off run on it (``signoff-clean2``) passed with 72.0 ps of setup slack at
+SS and 8.5 ps of hold slack at FF.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the final layout
-of the flow folder (``FLOW_DIR``, ``build/flow`` by default). ``make
-handoff-check`` reads them back in OpenROAD against each other.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+layout of the flow folder (``FLOW_DIR``, ``build/flow`` by default).
 
-================== ============================================================
-File               Content
-================== ============================================================
-``gtu.gds``        the final GDS, a copy of the flow's merged stream
-``gtu.lef``        abstract: pins, obstructions, and the M7 reservation left free
-``gtu.v``          the routed netlist, with scan chains and the clock tree
-``gtu_SS.lib``     timing model at SS (0.63 V, 100 C), ``func`` mode
-``gtu_FF.lib``     timing model at FF, ``func`` mode
-``gtu_TT.lib``     timing model at TT, ``func`` mode
-``gtu_SS.spef``    parasitics of the routed layout, for the SS corner
-``gtu_FF.spef``    parasitics for the FF corner
-``gtu_TT.spef``    parasitics for the TT corner
-``gtu_func.sdc``   the block's constraints in functional mode (ps, fF)
-``gtu_shift.sdc``  the block's constraints in scan shift mode
-================== ============================================================
+============================ ==================================================
+File                         Content
+============================ ==================================================
+``gtu.gds``                  the final GDS, a copy of the flow's merged stream
+``gtu.lef``                  abstract: pins, obstructions, and the M7
+                             reservation left free
+``gtu.v``                    the routed netlist, with scan chains and the clock
+                             tree
+``gtu_<mode>_<corner>.lib``  timing models, one for each mode (``func``,
+                             ``shift``) and corner (SS, FF, TT)
+``gtu_<corner>.spef``        parasitics of the routed layout for each corner
+``gtu_func.sdc``             the block's constraints in functional mode (ps, fF)
+``gtu_shift.sdc``            the block's constraints in scan shift mode
+``gtu_scan_chains.txt``      the scan chain order
+``gtu_clock_report.txt``     insertion delay and skew of every sink group, SS
+                             and FF, in both modes
+============================ ==================================================
 
-Each timing model is written in a session of its own with only that corner's
-libraries loaded. With several corners loaded, the fast model takes the slow
-corner's clock-to-output, which would hide hold misses at the chip.
-The models are written from the functional SDC without its
-``set_driving_cell`` line, because the model would otherwise add the driving
-cell's delay to every arc. The chip's own drivers then count once. On the
-current layout every clock-to-output and clock tree arc of ``gtu_FF.lib`` is
-shorter than at SS, 0.61 times as long on average.
+``make handoff-record`` lists every view with its size and SHA-256 in
+``build/handoff/release_record.txt``, for the release record.
 
-ASAP7 has one set of extraction rules, so the three SPEF files carry the same
-resistance and capacitance. They differ only in name, and the corner comes from
-the Liberty read with them. Outputs that drive nothing (spare carry outputs of
-full adders and 20 unused tie cells, 314 in all) have no wire and so no entry
-in the SPEF.
+The abstract and the six timing models are also committed in ``views/``.
+Every sign-off run compares them with the ones it has just built, and fails
+if a committed view is stale. After the layout or the constraints change,
+refresh them with ``make views`` (which builds the hand-off first if needed)
+and commit ``views/`` with the change. For example, on a layout in another
+flow folder::
 
-The timing models leave out exceptions with ``-through`` or ``-to``, which
-affects one constraint: ``core_rst_n`` to ``link<N>_ready`` within 1000 ps. The
-model times that path as an ordinary arc. For flat timing, read ``gtu.v`` with
-a SPEF and one of the SDC files. Both SDC files source the sign-off command's
-port-budget helper (``at_mean_arrival``), and a chip tool that lacks it needs
-the port delays replaced by fixed ones from the table under Port budgets.
-
-The SRAMs have no layout of their own in the kit, so their cells in
-``gtu.gds`` are empty. The chip's GDS merge must supply the
-``fakeregfile_128x64`` layout.
+    make views FLOW_DIR=build/flow_release
+    git add views && git commit
 
 Pins
 ----
@@ -81,58 +69,146 @@ west         M4    46    clocks near the middle, resets, ``scan_*``, ``test_mode
 top          M9    2     ``VDD`` and ``VSS``
 ============ ===== ===== ======================================================
 
-Clocks
-------
+Timing models
+-------------
 
-The tree was built to balance the flops and the 32 SRAM clock pins together,
-with the SRAM pins about 30 ps ahead of the register mean on purpose. The
-figures below are from the flow's final clock report of run ``layout-route11``,
-with one corner at a time and the extracted layout. Insertion delay is the
-mean arrival at the group's clock pins after the clock port, and skew is the
-spread of the arrivals in the group.
+Each model is written in a session of its own, with only its corner's
+libraries and its mode's constraints loaded, and timed on the SPEF of the
+same corner. With several corners loaded, the fast model would take the slow
+corner's clock-to-output and hide hold misses at the chip. The models are
+written from the SDC without its ``set_driving_cell`` line, because the model
+would otherwise add the driving cell's delay to every arc. The chip's own
+drivers then count once.
 
-=========== =================== ====== ================ ========= =============
-Clock       Sinks               Corner Insertion (ps)   Skew (ps) Latest (ps)
-=========== =================== ====== ================ ========= =============
-core_clk    16,325 registers    SS     264.9            39.7      316.0
-core_clk    32 SRAM clock pins  SS     234.8            14.1      263.4
-core_clk    registers and SRAMs SS                      63.0
-fabric_clk  1,423 registers     SS     261.1            31.5      296.2
-core_clk    16,325 registers    FF     174.1            39.4      220.1
-core_clk    32 SRAM clock pins  FF     146.8            5.5       160.3
-core_clk    registers and SRAMs FF                      61.0
-fabric_clk  1,423 registers     FF     169.1            18.1      193.9
-=========== =================== ====== ================ ========= =============
+================== ======== ====== ============== ================ ============
+File               Mode     Corner Supply, temp.  ``scan_en``,     Use
+                                                  ``test_mode``
+================== ======== ====== ============== ================ ============
+gtu_func_SS.lib    func     SS     0.63 V, 100 C  0, 0             setup
+gtu_func_FF.lib    func     FF     0.77 V, 0 C    0, 0             hold
+gtu_func_TT.lib    func     TT     0.70 V, 25 C   0, 0             typical
+                                                                   analysis
+gtu_shift_SS.lib   shift    SS     0.63 V, 100 C  1, 1             setup
+gtu_shift_FF.lib   shift    FF     0.77 V, 0 C    1, 1             hold
+gtu_shift_TT.lib   shift    TT     0.70 V, 25 C   1, 1             typical
+                                                                   analysis
+================== ======== ====== ============== ================ ============
 
-The SRAM pins are 30.2 ps ahead of the register mean at SS and 27.3 ps at FF.
-Skew across the flops and all SRAM pins stays within the specification's
-80 ps, and the latest arrival within its 350 ps insertion delay. The report
-has no separate group for the port registers, which are part of the registers
-above. The timing models carry the same tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of each clock pin.
+The block is signed off at SS and FF only. The TT models are there for
+typical analysis and power, and no target is judged at TT.
+
+In both modes ``scan_en`` and ``test_mode`` are held by case analysis, so no
+model has an arc on those two pins. The chip must hold them at the values of
+the model it times with. The shift models run both clocks at 100 MHz. Since
+``test_mode`` makes the reset ports bypass the synchronizers in shift, their
+reset arcs differ from the ``func`` ones. For example, only the shift models
+have a rising arc from ``core_rst_n`` to every ``link<N>_ready`` and from
+``fabric_rst_n`` to ``ahb_hreadyout``.
+
+Every model leaves out the following:
+
+* Exceptions with ``-through`` or ``-to``. In ``func`` this affects one
+  constraint, ``core_rst_n`` to ``link<N>_ready`` within 1000 ps, which the
+  model times as an ordinary arc. The shift SDC has no such exception on a
+  port.
+* The paths inside the block. For flat timing, read ``gtu.v`` with a SPEF
+  and one of the SDC files.
+* Capture with ``scan_en`` at 0 and ``test_mode`` at 1. Neither the models
+  nor sign-off time this combination.
+
+On the views of ``layout-route11`` every clock-to-output and clock tree arc
+of each FF model is shorter than the same arc at SS, 0.61 times as long on
+average over 548 arcs, in both modes.
+
+ASAP7 has one set of extraction rules, so the three SPEF files carry the same
+resistance and capacitance, and the corner comes from the Liberty read with
+them. Outputs that drive nothing (spare carry outputs of full adders and 20
+unused tie cells, 314 in all) have no wire and so no entry in the SPEF.
 
 Port budgets
 ------------
 
 A port budget is the share of the period that the logic outside the block may
-take. It counts from the mean arrival of the clock at the block's registers,
-not from the clock port, so the chip must balance its side of each interface
-to that arrival (the clock port plus the insertion delay above). For example,
-at SS a link input launched by a chip register whose ``core_clk`` arrives at
-the same time as the block's mean (264.9 ps after the block's clock port) may
-take up to 350 ps to reach the pin.
+take. The SDC files count it from the clock pin of one reference register,
+the one whose arrival lies closest to the mean of the block's registers at
+every corner. They name that register through ``at_mean_arrival`` of the
+sign-off helper, which the chip's tools may lack. The chip must therefore
+balance its side of each interface to that arrival, not to the block's clock
+port.
 
-============ ================ ============ ============= ============
-Interface    Ports            Clock        Input (ps)    Output (ps)
-============ ================ ============ ============= ============
-links        ``link*``        core_clk     0 to 350      0 to 350
-trigger word ``trig_*``       core_clk                   0 to 550
-AHB-Lite     ``ahb_*``        fabric_clk   0 to 900      0 to 900
-============ ================ ============ ============= ============
+================ ============== ============== ============
+Interface        Ports          Input (ps)     Output (ps)
+================ ============== ============== ============
+links            ``link*``      0 to 350       0 to 350
+trigger word     ``trig_*``                    0 to 550
+AHB-Lite         ``ahb_*``      0 to 900       0 to 900
+================ ============== ============== ============
 
-The lower figure of each range is the hold side: the chip's path must take at
-least that long after the mean arrival. The test ports and their budgets in
-both modes are in Timing constraints, section Port budgets.
+The lower figure of each range is the hold side, which the chip's path must
+take at least. The test ports and their budgets in both modes are in Timing
+constraints, section Port budgets.
+
+For a tool without the helper, the budgets become fixed delays against the
+clock edge at the block's clock port. An input's maximum delay adds the
+reference register's late clock arrival, and its minimum delay adds the early
+arrival. An output's maximum delay subtracts the early arrival, and its
+minimum delay subtracts the late arrival. The reference registers and their
+arrivals are logged in ``timing_func_<corner>.log`` of each hand-off run.
+On the hand-off of ``layout-route11`` they are:
+
+========== ====== ================================================ ======= =======
+Clock      Corner Reference register                               Early   Late
+========== ====== ================================================ ======= =======
+core_clk   SS     ``g_bank[10].u_bank.write_bits[34]$_DFFE_PP_``   238.6   276.6
+core_clk   FF     ``u_control.u_sequencer.g_program[6].``          161.7   188.8
+                  ``state_mask[10]$_DFF_P_``
+core_clk   TT     ``g_bank[0].u_bank.write_bits[40]$_DFFE_PP_``    181.8   211.4
+fabric_clk SS     ``u_control.u_ahb_regs.g_state[0].g_word[0].``   227.3   267.9
+                  ``stored[10]$_DFF_P_``
+fabric_clk FF     ``u_control.u_ahb_regs.g_state[0].g_word[0].``   150.1   174.7
+                  ``stored[0]$_DFF_P_``
+fabric_clk TT     ``u_control.u_ahb_regs.g_state[0].g_word[0].``   178.3   208.6
+                  ``stored[0]$_DFF_P_``
+========== ====== ================================================ ======= =======
+
+This gives the following fixed delays in ``func`` (ps):
+
+============ ====== ========= ========= ========== ==========
+Interface    Corner Input max Input min Output max Output min
+============ ====== ========= ========= ========== ==========
+links        SS     626.6     238.6     111.4      -276.6
+trigger word SS                         311.4      -276.6
+AHB-Lite     SS     1167.9    227.3     672.7      -267.9
+links        FF     538.8     161.7     188.3      -188.8
+trigger word FF                         388.3      -188.8
+AHB-Lite     FF     1074.7    150.1     749.9      -174.7
+links        TT     561.4     181.8     168.2      -211.4
+trigger word TT                         368.2      -211.4
+AHB-Lite     TT     1108.6    178.3     721.7      -208.6
+============ ====== ========= ========= ========== ==========
+
+For example, at SS a link input launched by a chip register must reach the
+pin no later than 626.6 ps after the ``core_clk`` edge at the block's clock
+port, and no earlier than 238.6 ps after it. We checked the conversion
+against the timer's path reports on the SS views, where the paths from
+``link3_valid`` and to ``trig_word[5]`` start and end at these times. The fixed delays leave out the
+clock pessimism that the reference register shares with the block's own
+flops, so they are slightly tighter than the SDC (11.7 ps on the path to
+``trig_word[5]`` at SS).
+
+Clocks
+------
+
+The tree balances the flops and the 32 SRAM clock pins together, with the
+SRAM pins about 30 ps ahead of the register mean on purpose. The
+specification limits the skew across all of them to 80 ps and the insertion
+delay to 350 ps. The timing models carry the tree as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs of each clock pin.
+
+*To be completed from the release layout:* an excerpt of
+``gtu_clock_report.txt`` with the insertion delay and skew of each sink group
+(SRAM pins, port registers, core flops) at SS and FF in both modes, naming
+the run that produced it.
 
 M7 reservation
 --------------
@@ -147,33 +223,31 @@ The abstract must show the chip router the block's own M7 metal and nothing
 over the bands. The router's abstract writer, with occupied layers bloated,
 covers every layer in use over the whole die, M7 included. ``make handoff``
 therefore reads the bands from the layout's M7 blockages and cuts them out of
-the M7 obstruction (``scripts/abstract_m7.py``). The abstract then has 21 M7
-obstructions, one between each pair of bands, and M1 to M6 and M8 are
-obstructed over the whole block. The chip routes only the reserved M7 tracks
-over the block, on track, so its wires keep their spacing to the block's
-metal at the band edges.
+the M7 obstruction. The abstract then has 21 M7 obstructions, one between each
+pair of bands, and M1 to M6 and M8 are obstructed over the whole block. The
+chip routes only the reserved M7 tracks over the block, on track, so its
+wires keep their spacing to the block's metal at the band edges.
 
-The project's own M7 check (``make own-m7``) reads the abstract and passes:
-no reserved track lies under an M7 obstruction. On the abstract as written
-before the cut, the same check misses with all 1,407 reserved tracks covered.
+The project's own M7 check passed in ``signoff-clean2``: no reserved track
+lies under an M7 obstruction of the abstract, and no signal wire of the block
+lies in a band.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are M9 straps 1.6 um wide, one of each net every 21.6 um
-(``VSS`` from x = 4.28 um, ``VDD`` from x = 7.48 um), running from
-y = 1.071 um to 132.849 um. The abstract has no M9 obstruction, so the chip
-connects to the straps from its own M9 or through V9 from the pad layer. The
-block's M8 mesh is obstructed in the abstract.
+(``VSS`` from x = 4.28 um, ``VDD`` from x = 7.48 um), over the height of the
+block. The abstract has no M9 obstruction, so the chip connects to the straps
+from its own M9 or through V9 from the pad layer. The block's M8 mesh is
+obstructed in the abstract.
 
-The block's static drop limit is 2% of 0.63 V (12.6 mV) at SS, with each SRAM
-bank at 1.5 mW. The chip's drop to the block's M9 pins adds to the block's
-own, so the chip must budget its grid and bumps for the sum. The floorplan's
-estimate for the block's straps was 0.65%. The sign-off run measured 1.36% on
-VDD (8.54 mV, worst at bank 9's SRAM) and 1.13% on VSS, fed at the M9 pins
-with ideal supplies, at 69.6 mW on the testbench's workload. That leaves the
-chip about 0.64% of the 2% for its own grid, if the block's limit is read as
-the whole budget.
+The specification allows 2% of static drop per rail at SS (12.6 mV at
+0.63 V), with each SRAM bank at 1.5 mW. The drops of the chip and the block
+add, so this limit is shared between them. Run ``signoff-clean2`` measured
+1.36% on ``VDD`` (8.54 mV, worst at the SRAM of bank 9) and 1.13% on ``VSS``,
+with ideal supplies at the block's M9 pins and 69.6 mW on the testbench's
+workload. That leaves the chip 0.64% on ``VDD`` and 0.87% on ``VSS`` for its
+own grid and bumps, up to the block's pins.
 
 Reset
 -----
@@ -197,37 +271,79 @@ Chains   Clock        Flops
 18, 19   fabric_clk   709 and 710
 ======== ============ ======================================================
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. SDFH has only an
-inverted output, so every stage inverts. Shift runs both clocks at 100 MHz
-with ``scan_en`` and ``test_mode`` at 1, as ``gtu_shift.sdc`` sets them. In
-functional mode both are 0. ``test_mode`` makes the reset ports bypass the
-synchronizers, and the tester holds both resets inactive while the chains
-shift. ``scan_en`` feeds a buffer tree inside the block. The reset
-synchronizer flops are not on any chain, since no ASAP7 scan flop has an
-asynchronous clear. The chain order is written to ``scan_chains.txt`` in the
-flow's results folder, which is not one of the hand-off views.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Shift runs both
+clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1, as
+``gtu_shift.sdc`` sets them. In functional mode both are 0. ``test_mode``
+makes the reset ports bypass the synchronizers, and the tester holds both
+resets inactive while the chains shift. ``scan_en`` feeds a buffer tree
+inside the block. The reset synchronizer flops are not on any chain, since no
+ASAP7 scan flop has an asynchronous clear.
 
-SRAM figures
-------------
+``gtu_scan_chains.txt`` gives the order. Each chain starts with a line
+``chain <k> <clock> <length>``, followed by its flops from ``scan_in`` to
+``scan_out``, one instance name a line. SDFH has only an inverted output, so
+a bit reaches ``scan_out`` inverted once for every flop it has passed.
 
-The kit gives the ``fakeregfile_128x64`` SRAM a typical Liberty view only.
-The block's constraints derate its delays by 10% instead of 5% at every
-corner, but every figure that touches an SRAM (its paths in the timing models,
-the SRAM clock pins' insertion and skew above, and the drop from its 1.5 mW)
-is an estimate.
+SRAM layout
+-----------
+
+The kit has no layout for ``fakeregfile_128x64``, so the 16 SRAM cells in
+``gtu.gds`` are empty. The chip's GDS merge must supply that layout. The
+kit also gives the SRAM a typical Liberty view only. The block's constraints
+derate its delays by 10% instead of 5% at every corner, but every figure that
+touches an SRAM (its paths in the timing models, the SRAM clock pins' arrival,
+and the drop from its 1.5 mW) is an estimate.
+
+Spare cells
+-----------
+
+*To be completed with the layout that adds the spare cells:* their types and
+count, where they are placed, how their inputs are tied, and the names by
+which the chip's ECO flow finds them.
 
 Checks on the views
 -------------------
 
 ``make handoff-check`` reads the abstract with the kit's technology LEF, each
-timing model, and the netlist with both SPEF files and ``gtu_func.sdc``, all in
-OpenROAD. It checks that the abstract is a block with its supply pins on M9
-only, its signal pins on M4 and M5, M1 to M6 and M8 obstructed over the die,
-no M9 obstruction and no M7 obstruction over the whole die, that the pins of
-every model and the ports of the netlist equal the abstract's pins, and that
-every loaded net has parasitics. It then holds every clock-to-output and
-clock tree arc of the FF model below the same arc at SS. On the current views
-all of these pass, and the netlist with ``gtu_SS.spef`` reads 67.3 ps of setup
-slack at SS. ``make handoff-check-bad`` runs the same check on the abstract
-before the cut and with the SS model in place of the FF one, and fails as it
-must.
+timing model, and the netlist with the SS and FF SPEF files and
+``gtu_func.sdc``, all in OpenROAD. It checks that the abstract is a block
+with its supply pins on M9 only, its signal pins on M4 and M5, M1 to M6 and
+M8 obstructed over the die, no M9 obstruction and no M7 obstruction over the
+whole die. It checks that every model exists and has the abstract's pins,
+that the netlist's ports equal those pins, and that every loaded net has
+parasitics. It then holds every clock-to-output and clock tree arc of each
+mode's FF model below the same arc at SS.
+
+``make handoff-check-bad`` runs the same check on the abstract before the M7
+cut and with each mode's SS model in place of its FF one, and fails unless
+all four faults are reported.
+
+=========================================== ===================================
+Check on the views of ``layout-route11``    Result
+=========================================== ===================================
+``make handoff-check``                      every item passes
+``make handoff-check-bad``                  misses on the M9 and M7
+                                            obstructions and on both modes'
+                                            FF models, as it must
+sign-off ``rebuilt`` on ``views/``          7 of 7 views equal the built ones
+=========================================== ===================================
+
+Open points
+-----------
+
+* The SRAM clock pins arrive 36.1 ps before the flops' mean at SS but only
+  27.3 ps at FF, against the planned 30 ps (own clock report of
+  ``signoff-clean2``).
+* Global routing ends with 129 gcell edges over capacity by one track
+  (``signoff-clean2``). Detailed routing and the sign-off DRC are clean.
+* The static drop leaves the chip 0.64% of the 2% on ``VDD``
+  (``signoff-clean2``, see Power).
+* The timing models are written by the router's own timer, which reads the
+  block's worst setup path at SS as +21.6 ps where sign-off reads +72.0 ps
+  (model session of the hand-off of ``layout-route11``). The models' arcs
+  come from the same timer.
+* At TT, which is no sign-off corner, the model session reads a hold miss of
+  0.8 ps from ``link7_data[14]`` into its port register, with no driving
+  cell on the input. The TT models carry it in that pin's hold arc.
+* Every SRAM figure rests on a typical-only Liberty view and is an estimate.
+* The release latency with the shipped 8 lanes is 16 clocks, at its limit.
