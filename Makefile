@@ -196,7 +196,8 @@ handoff-check-bad: handoff
 	done
 
 # Committed copies of the small views, which sign-off compares with each
-# build. Refresh them from a new layout by running this target after make handoff.
+# build. After a change to the layout or the constraints, run this target and
+# commit views/ with the change.
 VIEWS_DIR = views
 COMMITTED_VIEWS = gtu.lef $(HANDOFF_MODELS)
 views: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
