@@ -191,10 +191,10 @@ For example, at SS a link input launched by a chip register must reach the
 pin no later than 626.6 ps after the ``core_clk`` edge at the block's clock
 port, and no earlier than 238.6 ps after it. We checked the conversion
 against the timer's path reports on the SS views, where the paths from
-``link3_valid`` and to ``trig_word[5]`` start and end at these times. The fixed delays leave out the
-clock pessimism that the reference register shares with the block's own
-flops, so they are slightly tighter than the SDC (11.7 ps on the path to
-``trig_word[5]`` at SS).
+``link3_valid`` and to ``trig_word[5]`` start and end at these times. The
+fixed delays lose the pessimism removal on the clock path common to the
+reference register and the block's own flops, so they are slightly tighter
+than the SDC (11.7 ps on the path to ``trig_word[5]`` at SS).
 
 Clocks
 ------
@@ -243,7 +243,7 @@ obstructed in the abstract.
 
 The specification allows 2% of static drop per rail at SS (12.6 mV at
 0.63 V), with each SRAM bank at 1.5 mW. The drops of the chip and the block
-add, so this limit is shared between them. Run ``signoff-clean2`` measured
+add, so this limit is split between them. Run ``signoff-clean2`` measured
 1.36% on ``VDD`` (8.54 mV, worst at the SRAM of bank 9) and 1.13% on ``VSS``,
 with ideal supplies at the block's M9 pins and 69.6 mW on the testbench's
 workload. That leaves the chip 0.64% on ``VDD`` and 0.87% on ``VSS`` for its
