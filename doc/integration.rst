@@ -80,21 +80,19 @@ written from the SDC without its ``set_driving_cell`` line, because the model
 would otherwise add the driving cell's delay to every arc. The chip's own
 drivers then count once.
 
-================== ======== ====== ============== ================ ============
-File               Mode     Corner Supply, temp.  ``scan_en``,     Use
+================== ======== ====== ============== ================ ==========
+File               Mode     Corner Supply, temp.  ``scan_en``,     Signed off
                                                   ``test_mode``
-================== ======== ====== ============== ================ ============
-gtu_func_SS.lib    func     SS     0.63 V, 100 C  0, 0             setup
-gtu_func_FF.lib    func     FF     0.77 V, 0 C    0, 0             hold
-gtu_func_TT.lib    func     TT     0.70 V, 25 C   0, 0             typical
-                                                                   analysis
-gtu_shift_SS.lib   shift    SS     0.63 V, 100 C  1, 1             setup
-gtu_shift_FF.lib   shift    FF     0.77 V, 0 C    1, 1             hold
-gtu_shift_TT.lib   shift    TT     0.70 V, 25 C   1, 1             typical
-                                                                   analysis
-================== ======== ====== ============== ================ ============
+================== ======== ====== ============== ================ ==========
+gtu_func_SS.lib    func     SS     0.63 V, 100 C  0, 0             yes
+gtu_func_FF.lib    func     FF     0.77 V, 0 C    0, 0             yes
+gtu_func_TT.lib    func     TT     0.70 V, 25 C   0, 0             no
+gtu_shift_SS.lib   shift    SS     0.63 V, 100 C  1, 1             yes
+gtu_shift_FF.lib   shift    FF     0.77 V, 0 C    1, 1             yes
+gtu_shift_TT.lib   shift    TT     0.70 V, 25 C   1, 1             no
+================== ======== ====== ============== ================ ==========
 
-The block is signed off at SS and FF only. The TT models are there for
+Sign-off judges setup and hold at SS and FF. The TT models are there for
 typical analysis and power, and no target is judged at TT.
 
 In both modes ``scan_en`` and ``test_mode`` are held by case analysis, so no
@@ -189,12 +187,33 @@ AHB-Lite     TT     1108.6    178.3     721.7      -208.6
 
 For example, at SS a link input launched by a chip register must reach the
 pin no later than 626.6 ps after the ``core_clk`` edge at the block's clock
-port, and no earlier than 238.6 ps after it. We checked the conversion
-against the timer's path reports on the SS views, where the paths from
-``link3_valid`` and to ``trig_word[5]`` start and end at these times. The
-fixed delays lose the pessimism removal on the clock path common to the
-reference register and the block's own flops, so they are slightly tighter
-than the SDC (11.7 ps on the path to ``trig_word[5]`` at SS).
+port, and no earlier than 238.6 ps after it. The figures hold for the views
+of ``layout-route11`` only, and the logs of a new hand-off give them for its
+own layout.
+
+We checked the conversion on those views at SS with the router's timer,
+once with the SDC and once with the fixed delays in its place. The worst
+slack of each interface (ps) was:
+
+================= ============= ============= ============== ==============
+Interface         Setup, SDC    Setup, fixed  Hold, SDC      Hold, fixed
+================= ============= ============= ============== ==============
+link inputs       154.7         154.7         8.6            8.5
+link outputs      230.7         222.1         124.3          109.5
+trigger word      95.3          83.5          113.9          102.1
+AHB inputs        415.0         414.9         47.7           47.6
+AHB outputs       466.9         694.2         67.1           49.6
+================= ============= ============= ============== ==============
+
+The fixed delays lose the pessimism removal on the clock path common to the
+reference register and the block's own flops, so they are up to 17.6 ps
+tighter on the clocked paths. The one path that comes out looser is the
+worst AHB output path, from ``fabric_rst_n`` to ``ahb_hreadyout`` under its
+2000 ps maximum delay. There the timer does not add the reference
+register's arrival to the SDC's output delay, while the fixed delay already
+holds it, so the fixed delays give that path 227.3 ps more. The worst
+clocked AHB output path reads 808.1 ps with the SDC and 790.5 ps with the
+fixed delays.
 
 Clocks
 ------
