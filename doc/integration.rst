@@ -128,8 +128,8 @@ Port budgets
 
 A port budget is the share of the period that the logic outside the block may
 take. The SDC files count it from the clock pin of one reference register,
-the one whose arrival lies closest to the mean of the block's registers at
-every corner. They name that register through ``at_mean_arrival`` of the
+the one whose clock arrival lies closest to the mean of the block's
+registers. They name that register through ``at_mean_arrival`` of the
 sign-off helper, which the chip's tools may lack. The chip must therefore
 balance its side of each interface to that arrival, not to the block's clock
 port.
