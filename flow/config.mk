@@ -58,6 +58,13 @@ export IO_PLACER_V           = M5
 export PLACE_DENSITY         = 0.55
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)place_report.tcl
 
+# Spare cells for metal-only ECOs: one group per SRAM channel and row,
+# repeated at the channel pitch across the core, placed after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)spare_cells.tcl
+export SPARE_GROUP = INVx2 8 INVx4 4 BUFx2 4 BUFx4 4 NAND2x1 8 NAND2x2 4 NOR2x1 8 \
+                     AND2x2 4 OR2x2 4 AOI22x1 4 OAI22x1 2 SDFHx1 1
+export SPARE_REACH = 40
+
 # Clock tree
 # A tree of BUFx12f and larger, skew bounded so that the SRAM pins' early
 # offset still fits the 80 ps limit. The tree step repairs nothing itself:
