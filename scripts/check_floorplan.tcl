@@ -404,19 +404,23 @@ for { set index 0 } { $index < $chain_target } { incr index } {
 }
 result [expr { $chain_count == $chain_target }] scan_chain_count "$chain_count complete chains of $chain_target"
 
-# Every scan flop on a chain; only asynchronously cleared flops left out
+# Every scan flop on a chain; only asynchronously cleared flops left out.
+# Spare flops (spare_*) stay off the chains, with SI tied, until an ECO uses them.
 set unchained 0
+set spare_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [$inst findITerm SI] != "NULL" && ![dict exists $chained [$inst getName]] } {
+  if { [$inst findITerm SI] != "NULL" && [string match spare_* [$inst getName]] } {
+    incr spare_flops
+  } elseif { [$inst findITerm SI] != "NULL" && ![dict exists $chained [$inst getName]] } {
     incr unchained
   }
   if { [regexp {^DFF} $master] && [$inst findITerm SETN] == "NULL" && [$inst findITerm RESETN] == "NULL" } {
     lappend plain [$inst getName]
   }
 }
-result [expr { $unchained == 0 }] scan_coverage "$unchained scan flops on no chain"
+result [expr { $unchained == 0 }] scan_coverage "$unchained scan flops on no chain, $spare_flops spare flops left off"
 result [expr { [llength $plain] == 0 }] scan_replaced "[llength $plain] flops without scan and without an asynchronous clear"
 
 # Chain list file agrees with the layout

@@ -11,10 +11,16 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set spare_count 0
 set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} } {
+    continue
+  }
+  # Spare cells serve no function until an ECO, so they stay out of the base.
+  if { [string match spare_* [$inst getName]] } {
+    incr spare_count
     continue
   }
   set area [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
@@ -29,7 +35,8 @@ if { $cell_area == 0.0 } {
   error "no standard cells in the layout"
 }
 
-note [format "standard cells %.1f um2, hold buffers %d cells %.1f um2" $cell_area $hold_count $hold_area]
+note [format "standard cells %.1f um2 without %d spare cells, hold buffers %d cells %.1f um2" \
+  $cell_area $spare_count $hold_count $hold_area]
 dict for { name count } $masters {
   note "  $name $count"
 }
