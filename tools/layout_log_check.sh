@@ -13,17 +13,25 @@ fail() {
 }
 
 scratch=$(mktemp)
-trap 'rm -f $scratch' EXIT
+spare_free=$(mktemp)
+trap 'rm -f $scratch $spare_free' EXIT
 
 # laypnr reports an SDC object it can't find, and a command left with an empty list
 grep -H -E "\[WARNING STA-[0-9]+\].*( not found\.| does nothing)" "$logs"/*.log > "$scratch" &&
   fail "constraints that match nothing" "$scratch"
 
-# check_setup lists unconstrained endpoints, unclocked registers and loops
+# check_setup lists unconstrained endpoints, unclocked registers and loops.
+# Spare flops (spare_*) have their clock tied until an ECO uses them, so their
+# pins are taken off each list, and a list left empty goes with its heading.
 if [ ! -f "$reports/3_check_setup.rpt" ]; then
   echo "FAIL no check_setup report" && status=1
-elif [ -s "$reports/3_check_setup.rpt" ]; then
-  fail "check_setup" "$reports/3_check_setup.rpt"
+else
+  awk 'function flush() { if (heading != "" && (kept > 0 || spares == 0)) print heading body }
+       /^[^ ]/ { flush(); heading = $0; body = ""; kept = 0; spares = 0; next }
+       /^ +spare_/ { spares++; next }
+       { body = body "\n" $0; kept++ }
+       END { flush() }' "$reports/3_check_setup.rpt" > "$spare_free"
+  [ -s "$spare_free" ] && fail "check_setup" "$spare_free"
 fi
 
 # detailed placement's check_placement, and the power grid check of the floorplan
