@@ -167,6 +167,123 @@ capacity, against 836 at 0.55. Most of them lie over the SRAMs, where M6 is
 the only horizontal layer left for the write buses. None exceeded the raw
 track count.
 
+Spare cells
+-----------
+
+The layout carries 28 groups of spare cells, so that a late logic fix can be
+made as a metal-only ECO. Each group holds 57 cells of the flops' Vt (LVT).
+Every input is tied and every output is left open:
+
+========== ===== ==========
+Cell       Count Area (um2)
+========== ===== ==========
+INVx2      8     0.467
+INVx4      4     0.350
+BUFx2      4     0.292
+BUFx4      4     0.408
+NAND2x1    8     0.700
+NAND2x2    4     0.583
+NOR2x1     8     0.700
+AND2x2     4     0.350
+OR2x2      4     0.350
+AOI22x1    4     0.583
+OAI22x1    2     0.292
+SDFHx1     1     0.365
+TIELOx1    1     0.044
+TIEHIx1    1     0.044
+group      57    5.526
+========== ===== ==========
+
+The x1 gates are what most fixes need. The x2 and x4 inverters, NAND2x2 and
+the buffers are there for a fix that drives a longer wire or several loads.
+AND2 and OR2 save an inverter, and an AOI22 with an inverter makes a 2:1 mux
+or a two-term select. The flop is the scan flop that the flow swaps in
+everywhere else, so an added register looks like its neighbours.
+
+``flow/spare_cells.tcl`` places the groups right after the first global
+placement, on a grid taken from the SRAM field. The columns run through the
+middle of the four bank channels, 36.72 um apart (the width of an SRAM pair),
+and continue at that pitch to x = 69.34 and 32.62 um in the sorter and to
+x = 252.94 um in the release, sequencer and AHB strip. The rows run through
+the middle of each SRAM row (y = 50.16 and 83.76 um) and of the ingress bands
+south and north of the field (y = 17.22 and 116.70 um). This gives 7 columns
+by 4 rows. A grid point inside an SRAM or its halo would be skipped, but none
+falls there on this floorplan.
+
+The count comes from the 40 um that an ECO wire may run to its spare. Between
+two columns a point is at most 18.36 um from one in x, so rows up to
+2 sqrt(40\ :sup:`2` - 18.36\ :sup:`2`) = 71 um apart would do, and three rows
+would cover the core. We take four, so that each channel has a group beside
+each SRAM row and a fix in the channel logic never has to cross an SRAM. The
+script measures the reach on a 2 um raster of the free core and stops the
+flow if any point is farther than ``SPARE_REACH`` (40 um) from a grid point.
+On run ``layout-spare-place`` the farthest is 35.7 um away, at the middle of
+the west edge.
+
+The content then follows from the area. 1% of the standard-cell area is about
+160 um2 of 15,955 um2, or 5.7 um2 for each of 28 groups, and the list above
+fills 5.53 um2. Each group is packed into rows about 5 um wide around its grid
+point, and the detailed placer legalizes it with everything else. These
+figures come from run ``layout-spare-place``:
+
+======================================= ===================
+Figure                                  Value
+======================================= ===================
+spare cells                             1,596 in 28 groups
+spare area                              154.7 um2
+share of the placed cell area           1.03% of 14,967 um2
+share of the signed-off cell area       0.97% of 15,955 um2
+farthest spare cell from its grid point 3.5 um
+farthest free point from a spare flop   34.4 um
+======================================= ===================
+
+Names start with ``spare_`` followed by the grid column and row, counted from
+0 in the west and the south. Columns 2 to 5 are the bank channels, and rows 1
+and 2 are the SRAM rows.
+
+============================== =============================================
+Name                           Object
+============================== =============================================
+``spare_<c>_<r>_<kind>_<n>``   cell ``n`` of a kind (``nand2x1``, ``sdfhx1``)
+``spare_<c>_<r>_tielo_0``      TIELO cell, driving net ``spare_<c>_<r>_low``
+``spare_<c>_<r>_tiehi_0``      TIEHI cell, driving net ``spare_<c>_<r>_high``
+============================== =============================================
+
+For example, ``spare_4_2_nand2x1_3`` is the fourth NAND2x1 of the group in the
+channel between banks 4 and 5. Within each kind the cells alternate between
+the low and the high tie, starting with the low one, so an ECO finds both
+constants on pins close by. All four inputs of the flop (``D``, ``SI``, ``SE``
+and ``CLK``) are tied low. Its clock is therefore off the tree and it sits on
+no scan chain.
+
+The gates, the tie cells and the tie nets are dont_touch, because timing
+repair would otherwise resize or remove a cell with an open output. The flops
+are left free, because the tree builder stops on a dont_touch flop. With
+tied inputs and an open output, repair has nothing to change on them.
+
+The project's checks recognise the spares by the ``spare_`` prefix. The
+floorplan check leaves spare flops out of its scan coverage. The hold-buffer
+and SLVT checks leave spare cells out of the base of their shares, so both
+shares stay those of the working logic. The layout
+log check takes the spare flops' clock pins off the list of unclocked
+registers that ``check_setup`` writes. The equivalence check needs no entry,
+since the spares drive nothing: the placed netlist of ``layout-spare-place``,
+spares included, is equivalent to the RTL.
+
+Using a spare
+~~~~~~~~~~~~~
+
+An ECO takes the cells it needs from the nearest group. It disconnects each
+input from the tie net, connects it to the logic's net, connects the output,
+and routes the changed nets incrementally. The cells stay where they are, so
+only metal and via masks change. A spare flop becomes a working register once
+its ``CLK`` goes to the nearest leaf net of its clock's tree. Its ``SE`` stays
+low unless the register must be scanned, in which case ``SE`` goes to the
+local ``scan_en`` buffer's net and the flop is spliced into the chain next to
+it. Like every SDFH, it has only an inverted output. No spare flop has an
+asynchronous clear, so a register that needs one takes a synchronous clear
+from a spare NOR2 or AND2 in front of ``D``.
+
 Checks
 ------
 
