@@ -4,8 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set vt $::env(PRIMARY_VT_TAG)
-set reach [expr { round($::env(SPARE_REACH) * $dbu) }]
 
 # SRAMs with their halos
 set blocked {}
@@ -28,7 +26,7 @@ foreach inst [$block getInsts] {
   dict lappend macro_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
 }
 if { [dict size $macro_rows] == 0 } {
-  utl::error FLW 970 "no SRAMs to plan the spare grid from"
+  utl::error FLW 980 "no SRAMs to plan the spare grid from"
 }
 
 proc is_blocked { blocked x y } {
@@ -60,7 +58,7 @@ dict for { y row } $macro_rows {
 }
 set channels [lsort -integer -unique $channels]
 if { [llength $channels] < 2 } {
-  utl::error FLW 971 "fewer than two SRAM channels to take the spare pitch from"
+  utl::error FLW 981 "fewer than two SRAM channels to take the spare pitch from"
 }
 set pitch [expr { ([lindex $channels end] - [lindex $channels 0]) / ([llength $channels] - 1) }]
 set columns {}
@@ -81,13 +79,14 @@ lappend rows [expr { ($field_top + [$core yMax]) / 2 }]
 set rows [lsort -integer -unique $rows]
 
 # Group content, low and high ties alternating within each kind
+set vt $::env(PRIMARY_VT_TAG)
 set tie_low_master [$db findMaster TIELOx1_ASAP7_75t_$vt]
 set tie_high_master [$db findMaster TIEHIx1_ASAP7_75t_$vt]
 set content {}
 foreach { kind count } $::env(SPARE_GROUP) {
   set master [$db findMaster ${kind}_ASAP7_75t_$vt]
   if { $master == "NULL" } {
-    utl::error FLW 972 "no master ${kind}_ASAP7_75t_$vt for the spare groups"
+    utl::error FLW 982 "no master ${kind}_ASAP7_75t_$vt for the spare groups"
   }
   for { set n 0 } { $n < $count } { incr n } {
     set tie [expr { $n % 2 == 0 || [$master findMTerm CLK] != "NULL" ? "low" : "high" }]
@@ -159,8 +158,8 @@ for { set column 0 } { $column < [llength $columns] } { incr column } {
       incr cursor [$master getWidth]
 
       # Timing repair may resize or remove a gate with an open output, so
-      # gates and ties are dont_touch. The flop is left free, because the
-      # tree builder stops on a dont_touch flop even off the clock nets.
+      # gates and ties are dont_touch. The flop is left free, because a
+      # dont_touch flop stops the tree builder (ODB-0370).
       if { [$master findMTerm CLK] == "NULL" } {
         $inst setDoNotTouch 1
       }
@@ -174,6 +173,7 @@ for { set column 0 } { $column < [llength $columns] } { incr column } {
 global_connect
 
 # Reach: every free point of the core within SPARE_REACH of a group
+set reach [expr { round($::env(SPARE_REACH) * $dbu) }]
 set step [expr { 2 * $dbu }]
 set worst 0
 set worst_point {}
@@ -196,12 +196,12 @@ for { set x [$core xMin] } { $x <= [$core xMax] } { incr x $step } {
 
 foreach group $groups {
   lassign $group name x y
-  utl::info FLW 973 [format "%s at (%.2f, %.2f) um" $name [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  utl::info FLW 983 [format "%s at (%.2f, %.2f) um" $name [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
 }
-utl::info FLW 974 [format "%d spare groups, %d cells, %.1f um2; column pitch %.2f um, farthest point %.1f um from a group at (%.1f, %.1f)" \
+utl::info FLW 984 [format "%d spare groups, %d cells, %.1f um2; column pitch %.2f um, farthest point %.1f um from a group at (%.1f, %.1f)" \
   [llength $groups] $spare_count $spare_area [expr { double($pitch) / $dbu }] [expr { $worst / $dbu }] \
   [expr { double([lindex $worst_point 0]) / $dbu }] [expr { double([lindex $worst_point 1]) / $dbu }]]
 if { $worst > $reach } {
-  utl::error FLW 975 [format "a point of the core lies %.1f um from the nearest spare group, over %s um" \
+  utl::error FLW 985 [format "a point of the core lies %.1f um from the nearest spare group, over %s um" \
     [expr { $worst / $dbu }] $::env(SPARE_REACH)]
 }
