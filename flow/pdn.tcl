@@ -41,7 +41,10 @@ add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.8 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The rails lie off the M4 tracks, so a plain M2 to M5 stack leaves an M4 pad
+# between two tracks at every rail and blocks both. On the tracks each pad
+# takes one, which keeps a strap column from pinching east-west M4 routing.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 # Cut pitches keep pdngen's via arrays within the deck's V6 and V8 spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
