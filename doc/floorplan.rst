@@ -92,6 +92,15 @@ That covers 33.6% of the die on the current outline. These are blockages in
 the layout only, so the abstract can leave the tracks free for the chip. The
 power grid keeps its M7 straps in the free 8.5 um between the bands.
 
+The M5 straps reach the rails through M3 and M4 at every row. The rails lie
+off the M4 track grid, and a via pad placed between two M4 tracks blocks both,
+so each strap column took two or three of the 26 horizontal tracks of a gcell
+in the north band. Where such a column meets the busiest east-west flow, at
+bank 3's pin edge, global routing overflowed. The intermediate vias are
+therefore placed on the M3 and M4 tracks (``-ongrid`` in ``flow/pdn.tcl``),
+which took the overflow from 129 edges to 4 in layout-grtfix-ongrid (run
+record "Strap vias at the second pair's pin edge").
+
 Power grid
 ----------
 
