@@ -316,9 +316,19 @@ and the drop from its 1.5 mW) is an estimate.
 Spare cells
 -----------
 
-*To be completed with the layout that adds the spare cells:* their types and
-count, where they are placed, how their inputs are tied, and the names by
-which the chip's ECO flow finds them.
+The block carries 28 groups of spare cells for metal-only ECOs, 1,596 cells
+and 154.7 um2 in all, about 1% of the standard-cell area. Each group holds
+LVT inverters, buffers, NAND2, NOR2, AND2, OR2, AOI22 and OAI22 gates, one
+SDFHx1 scan flop, and one TIELO and one TIEHI cell. Every input is tied and
+every output is left open. The groups lie on a grid of 7 columns by 4 rows
+through the bank channels and the bands around the SRAM field, so that no
+free point of the core is more than 40 um from one. Their instance names
+begin with ``spare_`` (for example ``spare_4_2_nand2x1_3``), and they appear
+in ``gtu.v`` and ``gtu.gds`` like any other cell. The spare flops are clocked
+by nothing and sit on no scan chain, so a chip-level timing run lists their
+28 clock pins as unclocked, as expected. Floorplan, power grid and scan,
+section Spare cells, gives the group content, the naming and how an ECO uses
+them.
 
 Checks on the views
 -------------------
