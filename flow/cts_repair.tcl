@@ -62,6 +62,10 @@ utl::info FLW 977 "$added input ports buffered"
 
 estimate_parasitics -placement
 report_clock_figures $::env(REPORTS_DIR)/4_clock_tree_built.rpt
+
+# Scan order by leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 repair_design_helper
 repair_timing_helper
 detailed_placement
