@@ -17,13 +17,8 @@ proc ::distance { a b } {
   expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
 }
 
-# Order of points for a short open path from start to finish: nearest
-# neighbour first, then 2-opt moves with both ends held
-proc ::short_path { points start finish } {
-  set count [llength $points]
-  if { $count < 2 } {
-    return [lsearch -all $points *]
-  }
+# Order of points for a short path from start, nearest neighbour first
+proc ::short_path { points start } {
   set left [lsearch -all $points *]
   set order {}
   set here $start
@@ -41,28 +36,6 @@ proc ::short_path { points start finish } {
     lappend order $next
     set here [lindex $points $next]
     set left [lreplace $left $best_at $best_at]
-  }
-
-  set path [concat [list $start] [lmap i $order { lindex $points $i }] [list $finish]]
-  for { set pass 0 } { $pass < 20 } { incr pass } {
-    set improved 0
-    for { set i 1 } { $i < $count } { incr i } {
-      for { set j [expr { $i + 1 }] } { $j <= $count } { incr j } {
-        set before [expr { [distance [lindex $path [expr { $i - 1 }]] [lindex $path $i]]
-                           + [distance [lindex $path $j] [lindex $path [expr { $j + 1 }]]] }]
-        set after [expr { [distance [lindex $path [expr { $i - 1 }]] [lindex $path $j]]
-                          + [distance [lindex $path $i] [lindex $path [expr { $j + 1 }]]] }]
-        if { $after < $before } {
-          set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
-          set order [lreplace $order [expr { $i - 1 }] [expr { $j - 1 }] \
-            {*}[lreverse [lrange $order [expr { $i - 1 }] [expr { $j - 1 }]]]]
-          set improved 1
-        }
-      }
-    }
-    if { !$improved } {
-      break
-    }
   }
   return $order
 }
@@ -174,8 +147,8 @@ dict for { index entry } $listed {
 
 utl::info FLW 986 "[leaf_crossings $chains] links between leaf nets before re-ordering"
 
-# New order: leaves on a short path from the first flop to the last, and
-# within a leaf the flops on a short path toward the next leaf. The first
+# New order: leaves on a short path from the first flop, and within a leaf
+# the flops on a short path from where the last leaf ended. The first
 # and last flops stay where the stitch put them, next to the scan ports and
 # already held to its end rules (no synchronizer's first stage, no flop that
 # drives a port), so the wiring at both ports is left as it is.
@@ -197,19 +170,11 @@ foreach chain $chains {
     set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
     lappend centres [list $x $y]
   }
-  set finish [scan_point $last]
-  set leaf_order [short_path $centres [scan_point $first] $finish]
-
   set new_order [list $first]
-  for { set k 0 } { $k < [llength $leaf_order] } { incr k } {
-    set flops [dict get $members [lindex $leaves [lindex $leaf_order $k]]]
-    if { $k + 1 < [llength $leaf_order] } {
-      set toward [lindex $centres [lindex $leaf_order [expr { $k + 1 }]]]
-    } else {
-      set toward $finish
-    }
+  foreach leaf_index [short_path $centres [scan_point $first]] {
+    set flops [dict get $members [lindex $leaves $leaf_index]]
     set points [lmap inst $flops { scan_point $inst }]
-    foreach i [short_path $points [scan_point [lindex $new_order end]] $toward] {
+    foreach i [short_path $points [scan_point [lindex $new_order end]]] {
       lappend new_order [lindex $flops $i]
     }
   }
