@@ -151,7 +151,11 @@ set total_area 0.0
 set unclassified {}
 set mixed 0
 set groups {}
+set standard_area 0.0
 foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW} } {
+    set standard_area [expr { $standard_area + [cell_area $inst] }]
+  }
   if { ![regexp $hold_pattern [$inst getName]] } {
     continue
   }
@@ -205,7 +209,8 @@ foreach class $classes {
   note [format "%-18s %8d %10.1f %7.1f%% %10d" $class [dict get $counts $class] [dict get $areas $class] \
     [expr { $total ? 100.0 * [dict get $counts $class] / $total : 0.0 }] [dict size [dict get $endpoints $class]]]
 }
-note [format "%-18s %8d %10.1f" total $total $total_area]
+note [format "%-18s %8d %10.1f %7.2f%% of %.1f um2 of standard cells" total $total $total_area \
+  [expr { $standard_area > 0 ? 100.0 * $total_area / $standard_area : 0.0 }] $standard_area]
 note "$mixed buffers feed scan inputs and functional pins together, classed by their driver"
 note "other_functional by driver and first load:"
 foreach { key count } [lsort -integer -decreasing -stride 2 -index 1 $groups] {
