@@ -70,3 +70,34 @@ reason = "program shadow and read index, held while the request is high and load
 scheme = "qualified"
 from = ["u_control.u_cdc.read_word*"]
 reason = "status word, held while the read acknowledge is high and captured in fabric_clk by the synchronized acknowledge"
+
+# old behaviour of each design-review fix made in the RTL, each caught by the bench run that covers it
+[[fault]]
+name = "foreign_reset_unsynchronized"
+patch = "tests/faults/foreign_reset_unsynchronized.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "run_start_keeps_words"
+patch = "tests/faults/run_start_keeps_words.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+name = "enable_without_ramp"
+patch = "tests/faults/enable_without_ramp.patch"
+fails = "bench:run/test=enable"
+
+[[fault]]
+name = "commit_keeps_running_count"
+patch = "tests/faults/commit_keeps_running_count.patch"
+fails = "bench:run/test=commit"
+
+[[fault]]
+name = "rows_without_valid_bits"
+patch = "tests/faults/rows_without_valid_bits.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+name = "release_waits_on_any_loser"
+patch = "tests/faults/release_waits_on_any_loser.patch"
+fails = "bench:run/test=conflict"
