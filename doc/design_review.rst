@@ -1,14 +1,19 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and saw only the requirements and the plan. A second review of the plan
-added cases R2-1 to R2-6. Each row gives the failing case, its severity, the
-fix that the specification now carries, and the test or run that covers it.
-Test names are runs of the top-level testbench (``+test=NAME``) unless said
-otherwise. The status column gives the result on the current RTL and
-layout: bench runs from the sign-off command's bench check, layout figures
-from the routed run layout-route11 and its sign-off slack check.
+The plan was reviewed before design work by reading the requirements and the
+plan and working concrete cases through them. Cases R2-1 to R2-6 were added
+in a second pass over the plan. Each row gives the failing case, its
+severity, the fix that the specification now carries, and the test or run
+that covers it. Test names are runs of the top-level testbench
+(``+test=NAME``) unless said otherwise. The status column gives the result
+on the current RTL and layout: bench runs from the sign-off command's bench
+check, layout figures from the routed run layout-route11 and its sign-off
+slack check.
+
+Where a serious fix is in the RTL, the row also names the sign-off fault
+that puts the old behaviour back. The fault check patches a copy of the RTL
+and passes only if the named bench run then fails.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +63,8 @@ from the routed run layout-route11 and its sign-off slack check.
      - serious
      - A valid bit per row, cleared by reset, run start and each read.
      - ``restart`` with aliasing windows; gate-level runs from random
-       memory contents; four-state reset simulation
+       memory contents; four-state reset simulation; fault
+       ``rows_without_valid_bits``
      - passes in the bench, in gate-level runs from random starts and in the four-state reset run
    * - 6
      - Clear writes and 16 events needed 17 writes per bank every 16 clocks.
@@ -132,14 +138,16 @@ from the routed run layout-route11 and its sign-off slack check.
      - serious
      - Each foreign reset level passes through two more flops of the
        receiving clock.
-     - ``reset_core``, ``reset_fabric`` at several phases
+     - ``reset_core``: ``COMMIT`` bit 1 read in every fabric clock around
+       each core reset; ``reset_fabric``; fault
+       ``foreign_reset_unsynchronized``
      - passes
    * - R2-2
      - Run start left the previous run's events in queues, sorter and
        replay registers.
      - serious
      - Run start is a 16-clock sequence that discards them, with ready low.
-     - ``restart``
+     - ``restart``; fault ``run_start_keeps_words``
      - passes
    * - R2-3
      - A link enabled in the clock in which another link's watermark
@@ -147,7 +155,7 @@ from the routed run layout-route11 and its sign-off slack check.
      - serious
      - A newly enabled link follows ``G`` for 16 clocks before its ready
        rises.
-     - ``enable``
+     - ``enable``; fault ``enable_without_ramp``
      - passes
    * - R2-4
      - Port timing was said to ignore the clock insertion delay.
@@ -160,12 +168,13 @@ from the routed run layout-route11 and its sign-off slack check.
      - A bank conflict among far younger events stopped every release.
      - serious
      - Release waits only for a loser whose bucket is at or below ``R``.
-     - ``conflict``: trigger words keep coming one per clock
+     - ``conflict``: trigger words keep coming one per clock while links 1
+       and 3 conflict in every batch; fault ``release_waits_on_any_loser``
      - passes
    * - R2-6
      - A commit during a run inherited the old program's running count.
      - moderate
      - A commit reloads the running count from the new count of the
        current state.
-     - ``commit``
+     - ``commit``; fault ``commit_keeps_running_count``
      - passes
