@@ -169,7 +169,8 @@ and passes only if the named bench run then fails.
      - serious
      - Release waits only for a loser whose bucket is at or below ``R``.
      - ``conflict``: trigger words keep coming one per clock while links 1
-       and 3 conflict in every batch; fault ``release_waits_on_any_loser``
+       and 3 conflict in every batch, also at the far end of the window;
+       fault ``release_waits_on_any_loser``
      - passes
    * - R2-6
      - A commit during a run inherited the old program's running count.
