@@ -11,8 +11,8 @@ on the current RTL and layout: bench runs from the sign-off command's bench
 check, layout figures from the routed run layout-route11 and its sign-off
 slack check.
 
-Where a serious fix is in the RTL, the row also names the sign-off fault
-that puts the old behaviour back. The fault check patches a copy of the RTL
+Rows 5, R2-1, R2-2, R2-3, R2-5 and R2-6 also name the sign-off fault that
+puts their old behaviour back into the RTL. The fault check patches a copy
 and passes only if the named bench run then fails.
 
 .. list-table::
