@@ -99,3 +99,34 @@ built = "build/handoff/gtu_shift_FF.lib"
 [[rebuilt]]
 committed = "views/gtu_shift_TT.lib"
 built = "build/handoff/gtu_shift_TT.lib"
+
+# old behaviour of each design-review fix made in the RTL, each caught by the bench run that covers it
+[[fault]]
+name = "foreign_reset_unsynchronized"
+patch = "tests/faults/foreign_reset_unsynchronized.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "run_start_keeps_words"
+patch = "tests/faults/run_start_keeps_words.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+name = "enable_without_ramp"
+patch = "tests/faults/enable_without_ramp.patch"
+fails = "bench:run/test=enable"
+
+[[fault]]
+name = "commit_keeps_running_count"
+patch = "tests/faults/commit_keeps_running_count.patch"
+fails = "bench:run/test=commit"
+
+[[fault]]
+name = "rows_without_valid_bits"
+patch = "tests/faults/rows_without_valid_bits.patch"
+fails = "bench:run/test=restart"
+
+[[fault]]
+name = "release_waits_on_any_loser"
+patch = "tests/faults/release_waits_on_any_loser.patch"
+fails = "bench:run/test=conflict"
