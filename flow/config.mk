@@ -53,8 +53,9 @@ export SCAN_CHAINS_BY_CLOCK         ?= core_clk 18 fabric_clk 2
 
 # Placement
 # Each pair's bank logic is fenced to its channel and the band beside its row,
-# so that the south row's banks do not spill into the north band.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)bank_regions.tcl
+# so that the south row's banks do not spill into the north band, and the
+# sorter to the west centre, where the bank writes start.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)place_regions.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)pins.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5

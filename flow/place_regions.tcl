@@ -1,4 +1,4 @@
-# Bank logic fenced beside its own SRAM pair, one region per pair and row
+# Placement regions: the sorter west of the SRAM field, each pair's bank logic beside its SRAMs
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -67,7 +67,7 @@ dict for { key members } $pairs {
   lappend plans [list $row $pair $members $west_box $east_box $halo $channel_low $channel_high]
 }
 
-foreach plan [lsort -index 1 -integer [lsort -index 0 -integer $plans]] {
+foreach plan [lsort -index 0 -integer [lsort -index 1 -integer $plans]] {
   lassign $plan row pair members west_box east_box halo channel_low channel_high
   set name bank_row${row}_pair$pair
   set region [odb::dbRegion_create $block $name]
@@ -96,3 +96,45 @@ foreach plan [lsort -index 1 -integer [lsort -index 0 -integer $plans]] {
   utl::info FLW 992 [format "%s: banks %s, %d cells, band strip %.2f um deep" \
     $name [join [lsort -integer $banks] " and "] $count [expr { double($depth) / $dbu }]]
 }
+
+# Sorter and bank select in the west centre, facing the field across its
+# height, so that the links gather into it from both edges and its writes fan
+# out east along both bands. Without this region the placer took the sorter to
+# the north-east corner, next to the fenced bank logic of the north row.
+set die [$block getDieArea]
+set field_low [$die yMax]
+set field_high 0
+set field_west [$die xMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set field_low [expr { min($field_low, [$box yMin] - [$halo yMin]) }]
+    set field_high [expr { max($field_high, [$box yMax] + [$halo yMax]) }]
+    set field_west [expr { min($field_west, [$box xMin] - [$halo xMin]) }]
+  }
+}
+
+set sorter_cells {}
+set sorter_area 0
+foreach inst [$block getInsts] {
+  if { [regexp {^u_(sorter|bank_select)\.} [$inst getName]] } {
+    set master [$inst getMaster]
+    lappend sorter_cells $inst
+    set sorter_area [expr { $sorter_area + [$master getWidth] * [$master getHeight] }]
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set sorter_width [expr { $sorter_area / $density / ($field_high - $field_low) }]
+set sorter_width [expr { int(ceil($sorter_width / $site_width)) * $site_width }]
+
+set region [odb::dbRegion_create $block sorter]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr { $field_west - $sorter_width }] $field_low $field_west $field_high
+set group [odb::dbGroup_create $region sorter]
+foreach inst $sorter_cells {
+  $group addInst $inst
+}
+utl::info FLW 993 [format "sorter: %d cells from x %.2f to %.2f um, y %.2f to %.2f um" [llength $sorter_cells] \
+  [expr { double($field_west - $sorter_width) / $dbu }] [expr { double($field_west) / $dbu }] \
+  [expr { double($field_low) / $dbu }] [expr { double($field_high) / $dbu }]]
