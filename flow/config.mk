@@ -52,9 +52,8 @@ export SCAN_CHAIN_MAX_LENGTH        ?= 1000
 export SCAN_CHAINS_BY_CLOCK         ?= core_clk 18 fabric_clk 2
 
 # Placement
-# Each pair's bank logic is fenced to its channel and the band beside its row,
-# so that the south row's banks do not spill into the north band, and the
-# sorter to the west centre, where the bank writes start.
+# The bank logic of each channel is fenced over its own SRAM pair, so that
+# it does not pile up in the north band east of its SRAMs.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)place_regions.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)pins.tcl
 export IO_PLACER_H           = M4
