@@ -52,9 +52,6 @@ export SCAN_CHAIN_MAX_LENGTH        ?= 1000
 export SCAN_CHAINS_BY_CLOCK         ?= core_clk 18 fabric_clk 2
 
 # Placement
-# The bank logic of each channel is fenced over its own SRAM pair, so that
-# it does not pile up in the north band east of its SRAMs.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)place_regions.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)pins.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
