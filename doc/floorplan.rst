@@ -101,6 +101,16 @@ therefore placed on the M3 and M4 tracks (``-ongrid`` in ``flow/pdn.tcl``),
 which took the overflow from 129 edges to 4 in layout-grtfix-ongrid (run
 record "Strap vias at the second pair's pin edge").
 
+On the current netlist 22 edges of one track remain on that column
+(layout-grtfix-base5). Half of the bank logic of both rows sits in the north
+band, east of its own pins, and the sorter's writes to all 16 banks pass along
+the same band. Placement regions that held each bank's logic beside its own
+SRAMs did not help. Regions on both bands spread the writes over the whole
+field, and global routing failed. One region per channel took the nets across
+the column from 1,360 to 884 but left 50 edges at the pin edges and in the
+channels (run record "Bank logic fenced beside its SRAMs"). The flow therefore
+uses no regions.
+
 Power grid
 ----------
 
