@@ -25,3 +25,19 @@ layout-grtfix-two-columns,20 scan ports,grt,18.4,0,20.0,19,,15922,20570,layout_g
 layout-grtfix-density,20 scan ports,place,,,,,,,,layout_grtfix2.rst,30% partial blockages over the second pair; stopped in detailed placement (DPL-0033)
 signoff-clean,LANES 8 with 20 scan ports,signoff,72.0,0,8.5,129,0,15955,20449,signoff_clean.rst,make signoff on a clean checkout of a761602; SIGNOFF PASS
 signoff-clean2,LANES 8 with 20 scan ports,signoff,72.0,0,8.5,129,0,15955,20449,signoff_clean.rst,make signoff on a clean checkout of e85e18c; SIGNOFF PASS and every own check passed
+layout-grtfix-ongrid,20 scan ports,grt,23.4,0,20.0,4,,15948,20596,layout_grtfix4.rst,M2-M5 strap vias on the M3/M4 tracks; placed +82.9 ps; 6 edges in the first route
+layout-grtfix-vias-fixed,20 scan ports,grt,,,,12,,,,layout_grtfix4.rst,on-track strap vias on the placement and tree of grtfix-base; first global route only
+layout-grtfix-straps-gcell,20 scan ports,grt,,,,115,,,,layout_grtfix4.rst,M5 straps 0.285 um east on the tree of grtfix-base; first global route only
+layout-grtfix-straps-half,20 scan ports,grt,,,,64,,,,layout_grtfix4.rst,M5 straps 2.7 um east on the tree of grtfix-base; first global route only
+layout-grtfix-vias-straps-gcell,20 scan ports,grt,,,,69,,,,layout_grtfix4.rst,on-track vias and straps 0.285 um east; first global route only
+layout-grtfix-vias-straps-half,20 scan ports,grt,,,,24,,,,layout_grtfix4.rst,on-track vias and straps 2.7 um east; first global route only
+layout-grtfix-vias-field,20 scan ports,grt,,,,50,,,,layout_grtfix4.rst,on-track vias with the SRAM field 0.432 um west; first global route only
+layout-holdfix-leaf2opt,20 scan ports,final,43.6,0,15.7,91,0,15896,20544,hold_buffers.rst,scan chains re-ordered by clock tree leaf with a 2-opt leaf path; flow figures after extraction; 13921 hold buffers; setup at global route 32.9 ps; no GDS
+layout-holdfix-leaf,20 scan ports,final,71.5,0,11.7,121,0,15810,20458,hold_buffers.rst,scan chains re-ordered by clock tree leaf (committed script); sign-off slack and electrical PASS (setup SS and hold FF); 12026 hold buffers (4.69%); setup at global route -1.7 ps; no GDS
+layout-holdfix-margin10,20 scan ports,final,77.0,0,-0.9,104,0,15322,19970,hold_buffers.rst,trial not committed: leaf plus every scan input repaired to 10 ps (5 ps after routing); sign-off slack FAIL on scan_in[6] hold (1 of 36441 ends); 3884 hold buffers (1.69%); no GDS
+layout-holdfix-margin10r,20 scan ports,final,45.4,0,8.5,113,0,15340,19988,hold_buffers.rst,trial not committed: leaf plus register-to-SI hold repaired to 10 ps (5 ps after routing); sign-off slack and electrical PASS; 5035 hold buffers (2.14%); setup at global route 12.1 ps; no GDS
+layout-spare-place,20 scan ports and 28 spare groups,grt,59.9,0,20.0,95,,,,doc/floorplan.rst,spare cells after global placement (Floorplan section Spare cells); 15288 hold buffers at grt
+layout-grtfix-base5,20 scan ports,grt,19.7,0,20.0,22,,16338,20832,layout_grtfix5.rst,unchanged branch on 4 threads; same figures as the main build
+layout-grtfix-rows,20 scan ports,grt,,,,,,,,layout_grtfix5.rst,bank regions per pair and row; placed -121.6 ps; global route failed (GRT-0116, 1556 edges short)
+layout-grtfix-sorter,20 scan ports,grt,,,,,,,,layout_grtfix5.rst,as grtfix-rows plus a sorter region west of the field; global route failed (528 edges short)
+layout-grtfix-channels,20 scan ports,grt,44.6,0,20.0,50,,16681,21176,layout_grtfix5.rst,one bank region per channel; placed +26.7 ps; 58 slew violations; not adopted

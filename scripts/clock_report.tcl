@@ -99,10 +99,29 @@ foreach pin $sram_pins {
   dict lappend groups sram $arrival
 }
 
+# A spare flop's clock pin is tied low on purpose: it counts only under a spare_ name
+# with its clock net driven by a tie cell.
+proc tied_spare { cell } {
+  set name [get_full_name $cell]
+  if { ![string match spare_* $name] } {
+    return 0
+  }
+  set net [[[ord::get_db_block] findInst $name] findITerm CLK]
+  if { $net == "NULL" || [$net getNet] == "NULL" } {
+    return 0
+  }
+  foreach iterm [[$net getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach clock {core_clk fabric_clk} {
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if { [get_property $cell ref_name] eq "fakeregfile_128x64" || [drives_clock $cell] } {
+    if { [get_property $cell ref_name] eq "fakeregfile_128x64" || [drives_clock $cell] || [tied_spare $cell] } {
       continue
     }
     dict set sinks [get_full_name $pin] 1
@@ -124,13 +143,19 @@ foreach clock {core_clk fabric_clk} {
 }
 
 # A register that neither clock reaches has no arrival either.
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [$pin instance]
+  if { [tied_spare $cell] } {
+    incr spare_flops
+    continue
+  }
   if { ![dict exists $sinks [get_full_name $pin]] && [get_property $cell ref_name] ne "fakeregfile_128x64"
        && ![drives_clock $cell] } {
     lappend untimed [get_full_name $pin]
   }
 }
+note "spare flops with a tied clock, not sinks: $spare_flops"
 dict set groups core_clk_all [concat [dict get $groups sram] [dict get $groups port] [dict get $groups core]]
 
 # Count, earliest, latest and mean
