@@ -41,3 +41,5 @@ layout-grtfix-base5,20 scan ports,grt,19.7,0,20.0,22,,16338,20832,layout_grtfix5
 layout-grtfix-rows,20 scan ports,grt,,,,,,,,layout_grtfix5.rst,bank regions per pair and row; placed -121.6 ps; global route failed (GRT-0116, 1556 edges short)
 layout-grtfix-sorter,20 scan ports,grt,,,,,,,,layout_grtfix5.rst,as grtfix-rows plus a sorter region west of the field; global route failed (528 edges short)
 layout-grtfix-channels,20 scan ports,grt,44.6,0,20.0,50,,16681,21176,layout_grtfix5.rst,one bank region per channel; placed +26.7 ps; 58 slew violations; not adopted
+layout-int1,LANES 8 with 20 scan ports and spare cells,gds,58.2,0,,22,0,,,layout_integration.rst,spare cells and on-track strap vias; flow figures after extraction; 15495 hold buffers
+layout-int2,LANES 8 with 20 scan ports and spare cells,gds,55.3,0,12.9,107,0,16068,,layout_integration.rst,layout-int1 plus scan chains re-ordered by leaf; sign-off slack electrical drc lvs PASS (setup SS and hold FF); 12813 hold buffers
