@@ -227,3 +227,30 @@ Not checked
 - Setup at global route is below route11's in both re-ordered runs, and
   negative in leaf. We did not find a setting that makes that stage repeat
   closely enough to separate the order's effect from the spread.
+
+On the release layout
+---------------------
+
+The re-order is in the flow from commit e49d871 on. The lower scan-input
+margin was not adopted, since its trials moved setup by as much as the
+placement spread does and the 20 ps margin is what the chip's flat timing
+relies on. On ``layout-int2``, which the release run rebuilt bit for bit,
+the same script (``DEF=build/flow/gtu_final.def REPORT=... openroad -exit
+-no_init scripts/hold_buffer_classes.tcl``) gives:
+
+================ ======= ======== =========
+Class            Buffers Area um2 Endpoints
+================ ======= ======== =========
+scan shift         8,643    514.8     8,468
+link input           122     10.8       225
+SRAM read data         0      0.0         0
+other functional   4,048    266.3     4,282
+total             12,813    791.9
+================ ======= ======== =========
+
+That is 4.93% of 16,067.5 um2 of standard cells, against 5.8% on route11.
+Of the functional class, 1,342 buffers sit in front of SRAM write inputs
+(data, mask, address and enable), which need about 50 ps of hold at every
+corner, and 1,944 between logic and register inputs. The scan class still
+holds two thirds of the buffers, because a chain also crosses from one leaf
+to the next about 1,650 times and the 20 ps margin applies to every link.
