@@ -84,6 +84,9 @@ export SRAM_CLOCK_RADIUS      = 80
 export SRAM_CLOCK_GATE        = ICGx5_ASAP7_75t_L
 export SRAM_CLOCK_TAP         = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_COLUMN      = BUFx8_ASAP7_75t_L
+# leaves that cross an SRAM (flow/clock_leaf_sizing.tcl)
+export CLOCK_LEAF_CELL        = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_WIDE_CELL   = BUFx16f_ASAP7_75t_L
 
 # Timing repair, at the slow and fast corners
 # Hold is repaired to 20 ps past zero, because routing and the chip's flat
