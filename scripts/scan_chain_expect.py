@@ -82,13 +82,19 @@ def main():
             inversions += bool(INVERTING.match(master))
         lines.append(f"{position} {chain['clock']} {chain['length']} {inversions}")
 
-    unchained = [name for name, master in masters.items() if SCAN_FLOP.match(master) and name not in seen]
+    # The spare cells' flops stay off the chains, with every input tied.
+    spares = [name for name, master in masters.items() if SCAN_FLOP.match(master) and name.startswith("spare_")]
+    if any(name in seen for name in spares):
+        fail("a spare flop is on a chain")
+    unchained = [name for name, master in masters.items()
+                 if SCAN_FLOP.match(master) and name not in seen and not name.startswith("spare_")]
     if unchained:
         fail(f"{len(unchained)} scan flops on no chain, such as {unchained[0]}")
 
     with open(sys.argv[3], "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"scan_chain_expect: {len(chains)} chains, {len(seen)} flops, longest {max(c['length'] for c in chains)}")
+    print(f"scan_chain_expect: {len(chains)} chains, {len(seen)} flops, longest {max(c['length'] for c in chains)}, "
+          f"{len(spares)} spare flops off the chains")
 
 
 if __name__ == "__main__":
