@@ -84,9 +84,6 @@ export SRAM_CLOCK_RADIUS      = 80
 export SRAM_CLOCK_GATE        = ICGx5_ASAP7_75t_L
 export SRAM_CLOCK_TAP         = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_COLUMN      = BUFx8_ASAP7_75t_L
-# leaves that cross an SRAM (flow/clock_leaf_sizing.tcl)
-export CLOCK_LEAF_CELL        = BUFx12f_ASAP7_75t_L
-export CLOCK_LEAF_WIDE_CELL   = BUFx16f_ASAP7_75t_L
 
 # Timing repair, at the slow and fast corners
 # Hold is repaired to 20 ps past zero, because routing and the chip's flat
@@ -97,5 +94,7 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)route_prepare.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_repair.tcl
+# at most this many clock sinks across an SRAM move to a leaf on their side
+export CLOCK_LEAF_MOVE       = 16
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_report.tcl

@@ -60,8 +60,6 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 977 "$added input ports buffered"
 
-source [file join [file dirname [info script]] clock_leaf_sizing.tcl]
-
 estimate_parasitics -placement
 report_clock_figures $::env(REPORTS_DIR)/4_clock_tree_built.rpt
 

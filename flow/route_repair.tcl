@@ -1,4 +1,6 @@
-# Hold on extracted wires after detailed routing
+# After detailed routing: clock sinks across an SRAM, then hold on extracted wires
+
+source [file join [file dirname [info script]] route_repair_clock.tcl]
 
 # Repair on global routes aimed 20 ps past zero, and the routed layout still
 # gave the input port registers 2 to 7 ps. Routing moves their clocks later
