@@ -152,21 +152,22 @@ reference register's late clock arrival, and its minimum delay adds the early
 arrival. An output's maximum delay subtracts the early arrival, and its
 minimum delay subtracts the late arrival. The reference registers and their
 arrivals are logged in ``timing_func_<corner>.log`` of each hand-off run.
-On the hand-off of ``layout-route11`` they are:
+On the hand-off of the release layout (``layout-int2``, rebuilt by the
+release run ``release-1.0``) they are:
 
 ========== ====== ================================================ ======= =======
 Clock      Corner Reference register                               Early   Late
 ========== ====== ================================================ ======= =======
-core_clk   SS     ``g_bank[10].u_bank.write_bits[34]$_DFFE_PP_``   238.6   276.6
-core_clk   FF     ``u_control.u_sequencer.g_program[6].``          161.7   188.8
-                  ``state_mask[10]$_DFF_P_``
-core_clk   TT     ``g_bank[0].u_bank.write_bits[40]$_DFFE_PP_``    181.8   211.4
-fabric_clk SS     ``u_control.u_ahb_regs.g_state[0].g_word[0].``   227.3   267.9
-                  ``stored[10]$_DFF_P_``
-fabric_clk FF     ``u_control.u_ahb_regs.g_state[0].g_word[0].``   150.1   174.7
-                  ``stored[0]$_DFF_P_``
-fabric_clk TT     ``u_control.u_ahb_regs.g_state[0].g_word[0].``   178.3   208.6
-                  ``stored[0]$_DFF_P_``
+core_clk   SS     ``u_control.u_sequencer.trig_word[48]$_DFF_P_``  256.3   302.3
+core_clk   FF     ``u_control.u_sequencer.g_program[1].``          168.9   198.1
+                  ``state_mask[32]$_DFF_P_``
+core_clk   TT     ``u_control.u_sequencer.trig_word[10]$_DFF_P_``  204.8   240.5
+fabric_clk SS     ``u_control.u_ahb_regs.g_state[6].g_word[0].``   224.7   264.3
+                  ``stored[16]$_DFF_P_``
+fabric_clk FF     ``u_control.u_ahb_regs.g_state[1].g_word[0].``   146.8   170.9
+                  ``stored[16]$_DFF_P_``
+fabric_clk TT     ``u_control.u_ahb_regs.g_state[5].g_word[0].``   174.7   203.7
+                  ``stored[16]$_DFF_P_``
 ========== ====== ================================================ ======= =======
 
 This gives the following fixed delays in ``func`` (ps):
@@ -174,24 +175,24 @@ This gives the following fixed delays in ``func`` (ps):
 ============ ====== ========= ========= ========== ==========
 Interface    Corner Input max Input min Output max Output min
 ============ ====== ========= ========= ========== ==========
-links        SS     626.6     238.6     111.4      -276.6
-trigger word SS                         311.4      -276.6
-AHB-Lite     SS     1167.9    227.3     672.7      -267.9
-links        FF     538.8     161.7     188.3      -188.8
-trigger word FF                         388.3      -188.8
-AHB-Lite     FF     1074.7    150.1     749.9      -174.7
-links        TT     561.4     181.8     168.2      -211.4
-trigger word TT                         368.2      -211.4
-AHB-Lite     TT     1108.6    178.3     721.7      -208.6
+links        SS     652.3     256.3     93.7       -302.3
+trigger word SS                         293.7      -302.3
+AHB-Lite     SS     1164.3    224.7     675.3      -264.3
+links        FF     548.1     168.9     181.1      -198.1
+trigger word FF                         381.1      -198.1
+AHB-Lite     FF     1070.9    146.8     753.2      -170.9
+links        TT     590.5     204.8     145.2      -240.5
+trigger word TT                         345.2      -240.5
+AHB-Lite     TT     1103.7    174.7     725.3      -203.7
 ============ ====== ========= ========= ========== ==========
 
 For example, at SS a link input launched by a chip register must reach the
-pin no later than 626.6 ps after the ``core_clk`` edge at the block's clock
-port, and no earlier than 238.6 ps after it. The figures hold for the views
-of ``layout-route11`` only, and the logs of a new hand-off give them for its
+pin no later than 652.3 ps after the ``core_clk`` edge at the block's clock
+port, and no earlier than 256.3 ps after it. The figures hold for the views
+of the release layout only, and the logs of a new hand-off give them for its
 own layout.
 
-We checked the conversion on those views at SS with the router's timer,
+We checked the conversion on the views of ``layout-route11`` at SS with the router's timer,
 once with the SDC and once with the fixed delays in its place. The worst
 slack of each interface (ps) was:
 

@@ -43,3 +43,8 @@ layout-grtfix-sorter,20 scan ports,grt,,,,,,,,layout_grtfix5.rst,as grtfix-rows 
 layout-grtfix-channels,20 scan ports,grt,44.6,0,20.0,50,,16681,21176,layout_grtfix5.rst,one bank region per channel; placed +26.7 ps; 58 slew violations; not adopted
 layout-int1,LANES 8 with 20 scan ports and spare cells,gds,58.2,0,,22,0,,,layout_integration.rst,spare cells and on-track strap vias; flow figures after extraction; 15495 hold buffers
 layout-int2,LANES 8 with 20 scan ports and spare cells,gds,55.3,0,12.9,107,0,16068,,layout_integration.rst,layout-int1 plus scan chains re-ordered by leaf; sign-off slack electrical drc lvs PASS (setup SS and hold FF); 12813 hold buffers
+signoff-release,LANES 8 with 20 scan ports and spare cells,signoff,55.3,0,12.9,107,0,16068,,clock_slew.rst,make signoff on a clean checkout of c93c6c8 (layout-int2); SIGNOFF FAIL on clocks only (TT clock slew 60.443 ps at 4 pins); own scan shift MISS on the spare flops
+layout-int3,LANES 8 with 20 scan ports and spare cells,gds,48.6,0,,66,0,,,clock_slew.rst,28 crossing clock leaves BUFx16f in the tree step; own clock report MISS (skew 88.6 ps at SS); dropped
+layout-int5,LANES 8 with 20 scan ports and spare cells,gds,47.2,0,,107,0,,,clock_slew.rst,5 full crossing leaves BUFx16f after routing; worst TT clock slew 60.8 ps (own reading); dropped
+layout-int6,LANES 8 with 20 scan ports and spare cells,gds,,,,107,0,,,clock_slew.rst,as int5 with BUFx24; worst TT clock slew 62.9 ps (own reading); dropped
+layout-int7,LANES 8 with 20 scan ports and spare cells,gds,,,,107,0,,,clock_slew.rst,far clock sinks moved to a leaf on their side after routing; TT clock slew 55.9 ps; own skew 69.1 ps and insertion 332.6 ps at SS
