@@ -101,8 +101,9 @@ therefore placed on the M3 and M4 tracks (``-ongrid`` in ``flow/pdn.tcl``),
 which took the overflow from 129 edges to 4 in layout-grtfix-ongrid (run
 record "Strap vias at the second pair's pin edge").
 
-On the current netlist 22 edges of one track remain on that column
-(layout-grtfix-base5). Half of the bank logic of both rows sits in the north
+On the placement of the current flow 22 to 107 edges of one track remain on
+that column, depending on the repairs after the tree (22 in
+layout-grtfix-base5 before the chain re-order, 107 in the release layout). Half of the bank logic of both rows sits in the north
 band, east of its own pins, and the sorter's writes to all 16 banks pass along
 the same band. Placement regions that held each bank's logic beside its own
 SRAMs did not help. Regions on both bands spread the writes over the whole
@@ -169,6 +170,13 @@ never drives a port. The order is written to ``scan_chains.txt`` in the flow's
 results folder, one chain after another from ``scan_in`` to ``scan_out``, for
 the scan shift simulation.
 
+Once the clock tree stands, ``flow/scan_reorder.tcl`` orders each chain again
+by clock-tree leaf, so that neighbours in a chain share a leaf and its short
+Q-to-SI path sees no leaf-to-leaf skew. It keeps each chain's flops, its first
+and last flop and its clock, and rewrites ``scan_chains.txt``. This took the
+hold buffers on scan paths from 11,637 to about 9,000 (run record "Hold
+buffers by path class").
+
 ``scan_en`` then gets its own buffer tree (``flow/scan_enable.tcl``): enable
 pins are split in halves by location until each group has at most 24, each
 group gets a BUFx4f at its centre, and the buffers are grouped again in twelves
@@ -185,6 +193,21 @@ the SRAM field, and 1,971 gcell edges went over the router's adjusted
 capacity, against 836 at 0.55. Most of them lie over the SRAMs, where M6 is
 the only horizontal layer left for the write buses. None exceeded the raw
 track count.
+
+Clock leaves across an SRAM
+---------------------------
+
+The tree builder clusters sinks by distance and does not see the SRAMs, so
+some leaves have sinks on both sides of an SRAM pair. Their wire runs across
+the pair and back, and on one of them the far sinks reached 60.4 ps of clock
+slew at TT, over sign-off's 60 ps. A larger leaf buffer did not help, since
+the wire sets that slew. Right after detailed routing,
+``flow/route_repair_clock.tcl`` therefore moves the sinks that lie across an
+SRAM from their leaf buffer, at most 16 for one leaf, to the nearest leaf of
+the same parent net on their side, and routes the changed leaves again. On
+the release layout it moved 100 sinks on 59 leaf nets, and the worst TT clock
+slew fell to 55.9 ps with the tree's skew and insertion delay unchanged (run
+record "Clock slew across an SRAM pair").
 
 Spare cells
 -----------
