@@ -64,7 +64,7 @@ $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.stamp $(filter flow/route_prepare%,$(LATE
 	$(layout_flow_late) grt
 	touch $@
 
-$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.stamp $(filter flow/route_repair%,$(LATE_SCRIPTS))
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.stamp $(filter flow/route_repair%,$(LATE_SCRIPTS)) tools/route_repair.tcl
 	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route* $(LAYOUT_RESULTS)/6_* \
 	  $(FLOW_DIR)/final.stamp
 	$(layout_flow_late) route
