@@ -93,7 +93,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)route_prepare.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)../tools/route_repair.tcl
 # at most this many clock sinks across an SRAM move to a leaf on their side
 export CLOCK_LEAF_MOVE       = 16
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)final_prepare.tcl
