@@ -8,8 +8,8 @@ severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless said otherwise. The status column gives the result
 on the current RTL and layout: bench runs from the sign-off command's bench
-check, layout figures from the routed run layout-route11 and its sign-off
-slack check.
+check, layout figures from run signoff-closure, the whole sign-off of the
+release layout.
 
 Rows 5, R2-1, R2-2, R2-3, R2-5 and R2-6 also name the sign-off fault that
 puts their old behaviour back into the RTL. The fault check patches a copy
@@ -106,13 +106,13 @@ and passes only if the named bench run then fails.
      - serious
      - The read mux is in the SRAM field, one 64-bit bus per row.
      - global-route congestion map and read-stage slack at SS
-     - read stage meets timing; global route still overflows (129 edges), detailed route clean
+     - read stage meets timing; global route still overflows (107 edges), detailed route clean
    * - 12
      - A compare-exchange level costs 250 ps at SS, not 100 ps.
      - serious
      - Five sorter stages of two levels each.
      - trial synthesis and placement, worst sorter stage slack at SS
-     - placed slack +72 ps at SS
+     - placed slack +72 ps at SS (run place-lanes8)
    * - 13
      - The M7 reservation as LEF obstructions blocked the broadcast.
      - serious
@@ -131,7 +131,7 @@ and passes only if the named bench run then fails.
      - no fault
      - None needed, because port budgets count from the mean clock arrival.
      - sign-off slack at SS
-     - sign-off setup slack +72 ps at SS
+     - sign-off setup slack +@SETUP@ ps at SS
    * - R2-1
      - The other domain's reset fell asynchronously into running logic, so
        part of a program could load.

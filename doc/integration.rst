@@ -225,10 +225,37 @@ specification limits the skew across all of them to 80 ps and the insertion
 delay to 350 ps. The timing models carry the tree as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of each clock pin.
 
-*To be completed from the release layout:* an excerpt of
-``gtu_clock_report.txt`` with the insertion delay and skew of each sink group
-(SRAM pins, port registers, core flops) at SS and FF in both modes, naming
-the run that produced it.
+``gtu_clock_report.txt`` gives the arrival at every sink group, at SS and
+FF in both modes, from the routed netlist and the hand-off's own SPEF. An
+arrival is the latest rising clock arrival at the pin from the clock port,
+with the mode's derates. Insertion is a group's latest and mean arrival, skew
+the latest minus the earliest, and the offset a group's mean minus the core
+flops' mean. The port group holds every ``core_clk`` register with a path
+from or to a ``link*`` or ``trig_*`` port, and ``ahb_port`` the
+``fabric_clk`` registers on the AHB ports. This excerpt is from the hand-off
+of run ``signoff-closure`` (ps). The ``shift`` rows equal the ``func`` ones,
+since both modes share the tree:
+
+====== ============ ====== ======== ======= ======= ====== ======
+Corner Group        Sinks  Earliest Latest  Mean    Skew   Offset
+====== ============ ====== ======== ======= ======= ====== ======
+SS     SRAM pins    32     263.6    274.2   268.4   10.6   -26.4
+SS     port         1,105  276.6    313.8   285.8   37.3   -8.9
+SS     core flops   15,220 271.7    332.6   294.8   60.9
+SS     all core_clk 16,357 263.6    332.6   294.1   69.1
+SS     fabric_clk   1,423  252.3    287.0   274.3   34.6
+FF     SRAM pins    32     158.9    175.7   167.8   16.9   -27.1
+FF     port         1,105  176.2    210.0   189.1   33.8   -5.8
+FF     core flops   15,220 168.7    230.1   194.9   61.5
+FF     all core_clk 16,357 158.9    230.1   194.5   71.3
+FF     fabric_clk   1,423  163.8    183.9   175.4   20.1
+====== ============ ====== ======== ======= ======= ====== ======
+
+The SRAM pins lie 26.4 ps (SS) and 27.1 ps (FF) before the core flops, a
+little short of the planned 30 ps. The skew over all ``core_clk`` sinks is
+within the specification's 80 ps at both corners, and the insertion delay
+within its 350 ps at SS. The own clock check of the sign-off run reads the
+same layout with sign-off's parasitics, see the README.
 
 M7 reservation
 --------------

@@ -63,9 +63,16 @@ insertion delay and skew did not move (332.6 ps and 69.1 ps at SS in both
 modes, clock report of its hand-off), because each far sink joins a leaf of
 the same parent.
 
-Sign-off on ``layout-int7`` with ``--only slack,clocks,electrical,routing,drc,lvs``:
+Sign-off on ``layout-int7`` with ``--only slack,clocks,electrical,routing,drc,lvs``::
 
-@INT7@
+    PASS  lvs          7 of 7 items passed, 194 s
+    PASS  electrical   13 of 13 items passed, 415 s
+    PASS  slack        42 of 42 items passed, 417 s
+    PASS  drc          3 of 3 items passed, 964 s
+    PASS  routing      6 of 6 items passed, 987 s
+    PASS  clocks       16 of 16 items passed, 2658 s
+      slew/func/TT   55.891 ps (at most 60), g_bank[3].u_bank.write_bits[23]$_DFFE_PP_/CLK; 0 of 17748 pins over
+    figures: wire_length_um=1.0436e+06 period_ns=1 setup_slack_ns=0.055293 hold_slack_ns=0.011995
 
 Not checked here: the whole sign-off and the own checks, which the clean
 runs that follow do on this layout.
