@@ -131,7 +131,7 @@ and passes only if the named bench run then fails.
      - no fault
      - None needed, because port budgets count from the mean clock arrival.
      - sign-off slack at SS
-     - sign-off setup slack +@SETUP@ ps at SS
+     - sign-off setup slack +55.3 ps at SS
    * - R2-1
      - The other domain's reset fell asynchronously into running logic, so
        part of a program could load.

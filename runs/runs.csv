@@ -47,4 +47,5 @@ signoff-release,LANES 8 with 20 scan ports and spare cells,signoff,55.3,0,12.9,1
 layout-int3,LANES 8 with 20 scan ports and spare cells,gds,48.6,0,,66,0,,,clock_slew.rst,28 crossing clock leaves BUFx16f in the tree step; own clock report MISS (skew 88.6 ps at SS); dropped
 layout-int5,LANES 8 with 20 scan ports and spare cells,gds,47.2,0,,107,0,,,clock_slew.rst,5 full crossing leaves BUFx16f after routing; worst TT clock slew 60.8 ps (own reading); dropped
 layout-int6,LANES 8 with 20 scan ports and spare cells,gds,,,,107,0,,,clock_slew.rst,as int5 with BUFx24; worst TT clock slew 62.9 ps (own reading); dropped
-layout-int7,LANES 8 with 20 scan ports and spare cells,gds,,,,107,0,,,clock_slew.rst,far clock sinks moved to a leaf on their side after routing; TT clock slew 55.9 ps; own skew 69.1 ps and insertion 332.6 ps at SS
+layout-int7,LANES 8 with 20 scan ports and spare cells,gds,55.3,0,12.0,107,0,,,clock_slew.rst,sign-off slack clocks electrical routing drc lvs PASS (setup SS and hold FF); far clock sinks moved to a leaf on their side after routing; TT clock slew 55.9 ps; own skew 69.1 ps and insertion 332.6 ps at SS
+layout-int8,LANES 8 with 20 scan ports and spare cells,gds,,,,107,0,,,clock_slew.rst,the routed-repair hook moved to tools/; gtu_final.def bit-identical to layout-int7
