@@ -1,16 +1,16 @@
 name,figure,value
 gtu,bench_events_per_lane_cycle,1
 gtu,bench_release_latency_cycles,16
-gtu,cell_area_um2,15954.8
+gtu,cell_area_um2,16067.5
 gtu,core_area_um2,35006
 gtu,die_area_um2,35869.1
 gtu,excepted_endpoints,38040
 gtu,exceptions,18
-gtu,hold_slack_ns,0.008509
+gtu,hold_slack_ns,0.011995
 gtu,max_delays_ns,13
 gtu,period_ns,1
-gtu,power_mw,69.6117
-gtu,setup_slack_ns,0.071988
+gtu,power_mw,69.3609
+gtu,setup_slack_ns,0.055293
 gtu,synth_cells,87451
 gtu,timed_endpoints,75788
-gtu,wire_length_um,1.0003e+06
+gtu,wire_length_um,1.0436e+06
