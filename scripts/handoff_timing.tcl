@@ -30,6 +30,14 @@ foreach clock {core_clk fabric_clk} {
 
 read_spef $::env(HANDOFF_SPEF)
 
+# The helper picks its register on the arrivals at hand, so the SDC is read
+# again once the wires are in, as sign-off reads it.
+read_sdc $::env(HANDOFF_SDC)
+set references [dict create]
+foreach clock {core_clk fabric_clk} {
+  dict set references $clock [lindex [at_mean_arrival $clock] end]
+}
+
 report_worst_slack -max
 report_worst_slack -min
 dict for {clock pin} $references {
