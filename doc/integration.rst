@@ -152,45 +152,52 @@ reference register's late clock arrival, and its minimum delay adds the early
 arrival. An output's maximum delay subtracts the early arrival, and its
 minimum delay subtracts the late arrival. The reference registers and their
 arrivals are logged in ``timing_func_<corner>.log`` of each hand-off run.
-On the hand-off of the release layout (``layout-int2``, rebuilt by the
-release run ``release-1.0``) they are:
+On the release layout, from the timing sessions that read the SDC again after
+the SPEF (their models equal those of run ``signoff-closure`` byte for byte),
+they are:
 
-========== ====== ================================================ ======= =======
-Clock      Corner Reference register                               Early   Late
-========== ====== ================================================ ======= =======
-core_clk   SS     ``u_control.u_sequencer.trig_word[48]$_DFF_P_``  256.3   302.3
-core_clk   FF     ``u_control.u_sequencer.g_program[1].``          168.9   198.1
-                  ``state_mask[32]$_DFF_P_``
-core_clk   TT     ``u_control.u_sequencer.trig_word[10]$_DFF_P_``  204.8   240.5
-fabric_clk SS     ``u_control.u_ahb_regs.g_state[6].g_word[0].``   224.7   264.3
-                  ``stored[16]$_DFF_P_``
-fabric_clk FF     ``u_control.u_ahb_regs.g_state[1].g_word[0].``   146.8   170.9
-                  ``stored[16]$_DFF_P_``
-fabric_clk TT     ``u_control.u_ahb_regs.g_state[5].g_word[0].``   174.7   203.7
-                  ``stored[16]$_DFF_P_``
-========== ====== ================================================ ======= =======
+========== ====== ================================================== ======= =======
+Clock      Corner Reference register                                 Early   Late
+========== ====== ================================================== ======= =======
+core_clk   SS     ``u_release.bucket_bitmap[22]$_DFFE_PP_``          242.1   284.9
+core_clk   FF     ``u_control.u_counters.g_count[12].``              162.4   190.4
+                  ``lower[7]$_SDFF_PP0_``
+core_clk   TT     ``u_control.u_counters.g_count[16].``              189.9   224.4
+                  ``upper[10]$_SDFF_PP0_``
+fabric_clk SS     ``u_control.u_ahb_regs.g_state[5].``               224.6   264.8
+                  ``g_word[1].stored[26]$_DFF_P_``
+fabric_clk FF     ``u_control.u_ahb_regs.g_state[1].``               146.7   170.7
+                  ``g_word[0].stored[12]$_DFF_P_``
+fabric_clk TT     ``u_control.u_ahb_regs.g_state[3].``               175.2   204.4
+                  ``g_word[3].stored[4]$_DFF_P_``
+========== ====== ================================================== ======= =======
 
 This gives the following fixed delays in ``func`` (ps):
 
 ============ ====== ========= ========= ========== ==========
 Interface    Corner Input max Input min Output max Output min
 ============ ====== ========= ========= ========== ==========
-links        SS     652.3     256.3     93.7       -302.3
-trigger word SS                         293.7      -302.3
-AHB-Lite     SS     1164.3    224.7     675.3      -264.3
-links        FF     548.1     168.9     181.1      -198.1
-trigger word FF                         381.1      -198.1
-AHB-Lite     FF     1070.9    146.8     753.2      -170.9
-links        TT     590.5     204.8     145.2      -240.5
-trigger word TT                         345.2      -240.5
-AHB-Lite     TT     1103.7    174.7     725.3      -203.7
+links        SS     634.9     242.1     107.9      -284.9
+trigger word SS                         307.9      -284.9
+AHB-Lite     SS     1164.8    224.6     675.4      -264.8
+links        FF     540.4     162.4     187.6      -190.4
+trigger word FF                         387.6      -190.4
+AHB-Lite     FF     1070.7    146.7     753.3      -170.7
+links        TT     574.4     189.9     160.1      -224.4
+trigger word TT                         360.1      -224.4
+AHB-Lite     TT     1104.4    175.2     724.8      -204.4
 ============ ====== ========= ========= ========== ==========
 
 For example, at SS a link input launched by a chip register must reach the
-pin no later than 652.3 ps after the ``core_clk`` edge at the block's clock
-port, and no earlier than 256.3 ps after it. The figures hold for the views
+pin no later than 634.9 ps after the ``core_clk`` edge at the block's clock
+port, and no earlier than 242.1 ps after it. The figures hold for the views
 of the release layout only, and the logs of a new hand-off give them for its
-own layout.
+own layout. The timing session first read the SDC before the parasitics, and
+the helper then chose its register on arrivals without wires. On the release
+layout that was an SRAM clock pin whose routed arrival lies about 35 ps before
+the flops' mean, and the session read a false hold miss of 8.0 ps on the
+input ports. The session now reads the SDC again after the SPEF. The models
+came out byte for byte the same.
 
 We checked the conversion on the views of ``layout-route11`` at SS with the router's timer,
 once with the SDC and once with the fixed delays in its place. The worst
