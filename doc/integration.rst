@@ -10,10 +10,11 @@ block. The port behaviour is in the Kniphofia-GTU interface document, the
 constraints in Timing constraints, and the floorplan in Floorplan, power grid
 and scan.
 
-The views described here were built from the routed layout of run
-``layout-route11``. A clean checkout rebuilt the same layout, and the whole
-sign-off run on it (``signoff-clean2``) passed with 72.0 ps of setup slack at
-SS and 8.5 ps of hold slack at FF.
+The views described here were built from the release layout, which
+``make signoff`` rebuilt bit for bit on a clean checkout of commit 5d7978c
+(run ``signoff-closure``). That whole sign-off passed with 55.3 ps of setup
+slack at SS and 12.0 ps of hold slack, and so did the release run
+``release-1.0`` on the release commit (README, section Release 1.0).
 
 Views
 -----
@@ -114,14 +115,16 @@ Every model leaves out the following:
 * Capture with ``scan_en`` at 0 and ``test_mode`` at 1. Neither the models
   nor sign-off time this combination.
 
-On the views of ``layout-route11`` every clock-to-output and clock tree arc
+On the views of the release layout (``make handoff-check`` in run
+``signoff-closure``) every clock-to-output and clock tree arc
 of each FF model is shorter than the same arc at SS, 0.61 times as long on
 average over 548 arcs, in both modes.
 
 ASAP7 has one set of extraction rules, so the three SPEF files carry the same
 resistance and capacitance, and the corner comes from the Liberty read with
-them. Outputs that drive nothing (spare carry outputs of full adders and 20
-unused tie cells, 314 in all) have no wire and so no entry in the SPEF.
+them. Outputs that drive nothing (spare carry outputs of full adders, 20
+unused tie cells and every output of the spare cells) have no wire and so no
+entry in the SPEF.
 
 Port budgets
 ------------
@@ -282,7 +285,7 @@ pair of bands, and M1 to M6 and M8 are obstructed over the whole block. The
 chip routes only the reserved M7 tracks over the block, on track, so its
 wires keep their spacing to the block's metal at the band edges.
 
-The project's own M7 check passed in ``signoff-clean2``: no reserved track
+The project's own M7 check passed in ``signoff-closure``: no reserved track
 lies under an M7 obstruction of the abstract, and no signal wire of the block
 lies in a band.
 
@@ -297,11 +300,12 @@ obstructed in the abstract.
 
 The specification allows 2% of static drop per rail at SS (12.6 mV at
 0.63 V), with each SRAM bank at 1.5 mW. The drops of the chip and the block
-add, so this limit is split between them. Run ``signoff-clean2`` measured
-1.36% on ``VDD`` (8.54 mV, worst at the SRAM of bank 9) and 1.13% on ``VSS``,
-with ideal supplies at the block's M9 pins and 69.6 mW on the testbench's
-workload. That leaves the chip 0.64% on ``VDD`` and 0.87% on ``VSS`` for its
-own grid and bumps, up to the block's pins.
+add, so this limit is split between them. Run ``signoff-closure`` measured
+1.42% on ``VDD`` (8.95 mV, worst at a clock buffer near the SRAM field,
+``clkbuf_1_0__f_core_clk``) and 1.22% on ``VSS``, with ideal supplies at the
+block's M9 pins and 69.4 mW on the testbench's workload. That leaves the chip
+0.58% on ``VDD`` and 0.78% on ``VSS`` for its own grid and bumps, up to the
+block's pins.
 
 Reset
 -----
@@ -395,19 +399,16 @@ sign-off ``rebuilt`` on ``views/``          7 of 7 views equal the built ones
 Open points
 -----------
 
-* The SRAM clock pins arrive 36.1 ps before the flops' mean at SS but only
-  27.3 ps at FF, against the planned 30 ps (own clock report of
-  ``signoff-clean2``).
-* Global routing ends with 129 gcell edges over capacity by one track
-  (``signoff-clean2``). Detailed routing and the sign-off DRC are clean.
-* The static drop leaves the chip 0.64% of the 2% on ``VDD``
-  (``signoff-clean2``, see Power).
+* The SRAM clock pins arrive 27.7 ps before the core flops' mean at SS and
+  28.6 ps at FF, against the planned 30 ps (own clock report of
+  ``signoff-closure``).
+* Global routing ends with 107 gcell edges over capacity by one track
+  (release layout). Detailed routing and the sign-off DRC are clean.
+* The static drop leaves the chip 0.58% of the 2% on ``VDD``
+  (``signoff-closure``, see Power).
 * The timing models are written by the router's own timer, which reads the
-  block's worst setup path at SS as +21.6 ps where sign-off reads +72.0 ps
-  (model session of the hand-off of ``layout-route11``). The models' arcs
-  come from the same timer.
-* At TT, which is no sign-off corner, the model session reads a hold miss of
-  0.8 ps from ``link7_data[14]`` into its port register, with no driving
-  cell on the input. The TT models carry it in that pin's hold arc.
+  block's worst setup path at SS as +19.3 ps where sign-off reads +55.3 ps
+  (timing session of the release layout). The models' arcs come from the
+  same timer.
 * Every SRAM figure rests on a typical-only Liberty view and is an estimate.
 * The release latency with the shipped 8 lanes is 16 clocks, at its limit.
