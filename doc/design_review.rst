@@ -8,8 +8,8 @@ severity, the fix that the specification now carries, and the test or run
 that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless said otherwise. The status column gives the result
 on the current RTL and layout: bench runs from the sign-off command's bench
-check, layout figures from run signoff-closure, the whole sign-off of the
-release layout.
+check, layout figures from run release-1.0, the whole sign-off of Release
+1.0 with the release bars.
 
 Rows 5, R2-1, R2-2, R2-3, R2-5 and R2-6 also name the sign-off fault that
 puts their old behaviour back into the RTL. The fault check patches a copy

@@ -10,11 +10,11 @@ block. The port behaviour is in the Kniphofia-GTU interface document, the
 constraints in Timing constraints, and the floorplan in Floorplan, power grid
 and scan.
 
-The views described here were built from the release layout, which
-``make signoff`` rebuilt bit for bit on a clean checkout of commit 5d7978c
-(run ``signoff-closure``). That whole sign-off passed with 55.3 ps of setup
-slack at SS and 12.0 ps of hold slack, and so did the release run
-``release-1.0`` on the release commit (README, section Release 1.0).
+The views described here are those of Release 1.0 (README, section Release
+1.0). Run ``release-1.0`` built them from nothing on a clean checkout of the
+release commit, and its whole sign-off passed with the release bars, with
+55.3 ps of setup slack at SS and 12.0 ps of hold slack. Every figure below
+comes from that run unless it names another.
 
 Views
 -----
@@ -116,7 +116,7 @@ Every model leaves out the following:
   nor sign-off time this combination.
 
 On the views of the release layout (``make handoff-check`` in run
-``signoff-closure``) every clock-to-output and clock tree arc
+``release-1.0``) every clock-to-output and clock tree arc
 of each FF model is shorter than the same arc at SS, 0.61 times as long on
 average over 548 arcs, in both modes.
 
@@ -155,9 +155,8 @@ reference register's late clock arrival, and its minimum delay adds the early
 arrival. An output's maximum delay subtracts the early arrival, and its
 minimum delay subtracts the late arrival. The reference registers and their
 arrivals are logged in ``timing_func_<corner>.log`` of each hand-off run.
-On the release layout, from the timing sessions that read the SDC again after
-the SPEF (their models equal those of run ``signoff-closure`` byte for byte),
-they are:
+On the release layout, from the timing sessions of run ``release-1.0``, they
+are:
 
 ========== ====== ================================================== ======= =======
 Clock      Corner Reference register                                 Early   Late
@@ -195,16 +194,17 @@ For example, at SS a link input launched by a chip register must reach the
 pin no later than 634.9 ps after the ``core_clk`` edge at the block's clock
 port, and no earlier than 242.1 ps after it. The figures hold for the views
 of the release layout only, and the logs of a new hand-off give them for its
-own layout. The timing session first read the SDC before the parasitics, and
-the helper then chose its register on arrivals without wires. On the release
-layout that was an SRAM clock pin whose routed arrival lies about 35 ps before
-the flops' mean, and the session read a false hold miss of 8.0 ps on the
-input ports. The session now reads the SDC again after the SPEF. The models
-came out byte for byte the same.
+own layout. The session reads the SDC again once the SPEF is in, so that the
+helper chooses its register on routed arrivals, as sign-off does. Read only
+before the parasitics, the helper chose an SRAM clock pin whose routed
+arrival lies about 35 ps before the flops' mean, and the session read a
+false hold miss of 8.0 ps on the input ports; the models were byte for byte
+the same either way.
 
-We checked the conversion on the views of ``layout-route11`` at SS with the router's timer,
-once with the SDC and once with the fixed delays in its place. The worst
-slack of each interface (ps) was:
+The conversion was tried on the views of an earlier layout,
+``layout-route11``, at SS with the router's timer, once with the SDC and
+once with the fixed delays in its place, and was not repeated on the release
+layout. The worst slack of each interface (ps) was:
 
 ================= ============= ============= ============== ==============
 Interface         Setup, SDC    Setup, fixed  Hold, SDC      Hold, fixed
@@ -243,7 +243,7 @@ the latest minus the earliest, and the offset a group's mean minus the core
 flops' mean. The port group holds every ``core_clk`` register with a path
 from or to a ``link*`` or ``trig_*`` port, and ``ahb_port`` the
 ``fabric_clk`` registers on the AHB ports. This excerpt is from the hand-off
-of run ``signoff-closure`` (ps). The ``shift`` rows equal the ``func`` ones,
+of run ``release-1.0`` (ps). The ``shift`` rows equal the ``func`` ones,
 since both modes share the tree:
 
 ====== ============ ====== ======== ======= ======= ====== ======
@@ -285,7 +285,7 @@ pair of bands, and M1 to M6 and M8 are obstructed over the whole block. The
 chip routes only the reserved M7 tracks over the block, on track, so its
 wires keep their spacing to the block's metal at the band edges.
 
-The project's own M7 check passed in ``signoff-closure``: no reserved track
+The project's own M7 check passed in ``release-1.0``: no reserved track
 lies under an M7 obstruction of the abstract, and no signal wire of the block
 lies in a band.
 
@@ -300,7 +300,7 @@ obstructed in the abstract.
 
 The specification allows 2% of static drop per rail at SS (12.6 mV at
 0.63 V), with each SRAM bank at 1.5 mW. The drops of the chip and the block
-add, so this limit is split between them. Run ``signoff-closure`` measured
+add, so this limit is split between them. Run ``release-1.0`` measured
 1.42% on ``VDD`` (8.95 mV, worst at a clock buffer near the SRAM field,
 ``clkbuf_1_0__f_core_clk``) and 1.22% on ``VSS``, with ideal supplies at the
 block's M9 pins and 69.4 mW on the testbench's workload. That leaves the chip
@@ -387,7 +387,7 @@ cut and with each mode's SS model in place of its FF one, and fails unless
 all four faults are reported.
 
 =========================================== ===================================
-Check on the views of ``layout-route11``    Result
+Check on the views in ``release-1.0``       Result
 =========================================== ===================================
 ``make handoff-check``                      every item passes
 ``make handoff-check-bad``                  misses on the M9 and M7
@@ -401,11 +401,11 @@ Open points
 
 * The SRAM clock pins arrive 27.7 ps before the core flops' mean at SS and
   28.6 ps at FF, against the planned 30 ps (own clock report of
-  ``signoff-closure``).
+  ``release-1.0``).
 * Global routing ends with 107 gcell edges over capacity by one track
   (release layout). Detailed routing and the sign-off DRC are clean.
 * The static drop leaves the chip 0.58% of the 2% on ``VDD``
-  (``signoff-closure``, see Power).
+  (``release-1.0``, see Power).
 * The timing models are written by the router's own timer, which reads the
   block's worst setup path at SS as +19.3 ps where sign-off reads +55.3 ps
   (timing session of the release layout). The models' arcs come from the

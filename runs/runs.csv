@@ -8,7 +8,7 @@ layout-route5,trial 16 scan ports,gds,52.5,0,7.6,44,0,15632,20284,layout_global_
 layout-route6,trial 16 scan ports,gds,55.0,0,6.7,2,0,15414,20066,layout_sram_clock.rst,flow figures after extraction
 layout-route7,20 scan ports,gds,65.6,0,13.9,82,0,15913,20571,layout_route7.rst,flow figures after extraction
 layout-route8,20 scan ports,gds,60.9,0,7.1,135,0,15945,20603,layout_route7.rst,flow figures after extraction; a whole sign-off stopped on a cell and net of one name
-layout-route9,20 scan ports,gds,72.0,0,2.4,135,0,15945,20603,layout_signoff_full.rst,sign-off figures (setup SS, hold FF); whole sign-off FAIL on bench, power and list entries only
+layout-route9,20 scan ports,gds,72.0,0,2.4,135,0,15945,20603,layout_signoff_full.rst,"sign-off figures (setup SS, hold FF); whole sign-off FAIL on bench, power and list entries only"
 layout-route10,20 scan ports,gds,60.9,0,10.3,129,0,15945,20603,layout_hold_routed.rst,flow figures after extraction; hold repaired again after routing to 10 ps
 layout-route11,20 scan ports,gds,72.0,0,8.5,129,0,15946,20603,layout_hold_routed.rst,sign-off slack and electrical PASS (setup SS and hold FF); hold repaired again after routing to 15 ps
 synth-lanes16,LANES 16 first full RTL,synthesis,,,,,,17231,,sizing.rst,89491 cells; area includes the SRAMs; synthesis estimate only
@@ -38,7 +38,7 @@ layout-holdfix-margin10,20 scan ports,final,77.0,0,-0.9,104,0,15322,19970,hold_b
 layout-holdfix-margin10r,20 scan ports,final,45.4,0,8.5,113,0,15340,19988,hold_buffers.rst,trial not committed: leaf plus register-to-SI hold repaired to 10 ps (5 ps after routing); sign-off slack and electrical PASS; 5035 hold buffers (2.14%); setup at global route 12.1 ps; no GDS
 layout-spare-place,20 scan ports and 28 spare groups,grt,59.9,0,20.0,95,,,,doc/floorplan.rst,spare cells after global placement (Floorplan section Spare cells); 15288 hold buffers at grt
 layout-grtfix-base5,20 scan ports,grt,19.7,0,20.0,22,,16338,20832,layout_grtfix5.rst,unchanged branch on 4 threads; same figures as the main build
-layout-grtfix-rows,20 scan ports,grt,,,,,,,,layout_grtfix5.rst,bank regions per pair and row; placed -121.6 ps; global route failed (GRT-0116, 1556 edges short)
+layout-grtfix-rows,20 scan ports,grt,,,,,,,,layout_grtfix5.rst,"bank regions per pair and row; placed -121.6 ps; global route failed (GRT-0116, 1556 edges short)"
 layout-grtfix-sorter,20 scan ports,grt,,,,,,,,layout_grtfix5.rst,as grtfix-rows plus a sorter region west of the field; global route failed (528 edges short)
 layout-grtfix-channels,20 scan ports,grt,44.6,0,20.0,50,,16681,21176,layout_grtfix5.rst,one bank region per channel; placed +26.7 ps; 58 slew violations; not adopted
 layout-int1,LANES 8 with 20 scan ports and spare cells,gds,58.2,0,,22,0,,,layout_integration.rst,spare cells and on-track strap vias; flow figures after extraction; 15495 hold buffers
@@ -49,3 +49,5 @@ layout-int5,LANES 8 with 20 scan ports and spare cells,gds,47.2,0,,107,0,,,clock
 layout-int6,LANES 8 with 20 scan ports and spare cells,gds,,,,107,0,,,clock_slew.rst,as int5 with BUFx24; worst TT clock slew 62.9 ps (own reading); dropped
 layout-int7,LANES 8 with 20 scan ports and spare cells,gds,55.3,0,12.0,107,0,,,clock_slew.rst,sign-off slack clocks electrical routing drc lvs PASS (setup SS and hold FF); far clock sinks moved to a leaf on their side after routing; TT clock slew 55.9 ps; own skew 69.1 ps and insertion 332.6 ps at SS
 layout-int8,LANES 8 with 20 scan ports and spare cells,gds,,,,107,0,,,clock_slew.rst,the routed-repair hook moved to tools/; gtu_final.def bit-identical to layout-int7
+signoff-closure,LANES 8 with 20 scan ports and spare cells,signoff,55.3,0,12.0,107,0,16068,,release_1_0.rst,make signoff on a clean checkout of 5d7978c (layout as layout-int7); SIGNOFF PASS and every own check; recorded runs/signoff.csv
+release-1.0,LANES 8 with 20 scan ports and spare cells,signoff,55.3,0,12.0,107,0,16068,,release_1_0.rst,make signoff SIGNOFF_ARGS=--release on a clean checkout of 16157a8; SIGNOFF PASS with nothing open; every own check; handoff-check passed and handoff-check-bad failed as it must
