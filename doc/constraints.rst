@@ -30,7 +30,7 @@ Port budgets
 ------------
 
 A port budget is the share of the period that the logic outside the block
-takes. We count it from the mean arrival of the clock at the block's own
+takes. It is counted from the mean arrival of the clock at the block's own
 registers, not from the clock port, so that the budget does not move when the
 tree gets deeper. The constraint files take the clock argument of every
 ``set_input_delay`` and ``set_output_delay`` from ``at_mean_arrival`` of the
@@ -112,7 +112,7 @@ with the synchronized core reset. The output delay of 350 ps is subtracted
 from the bound, so the path through the synchronizer's clear pin, the AND and
 the output buffer must fit in 620 ps.
 
-Between ``core_clk`` and ``fabric_clk`` we use a maximum delay with
+Between ``core_clk`` and ``fabric_clk`` the constraints use a maximum delay with
 ``-ignore_clock_latency`` and a false path for hold, never clock groups, so
 every crossing keeps a bound. The crossings are the reset levels passed to the
 other domain, the four-phase commit and snapshot requests and acknowledges,

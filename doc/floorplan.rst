@@ -128,7 +128,7 @@ M5 on SRAMs vertical   0.12 um  1.68 um   across each SRAM's M4 supply pins
 =========== ========== ======== ========= =========================================
 
 Pitches are each net's (one VDD and one VSS strap per pitch). The pitches come
-from the 2% drop limit at SS (12.6 mV of 0.63 V). We take 100 mW for the
+from the 2% drop limit at SS (12.6 mV of 0.63 V). The sizing takes 100 mW for the
 block, SRAMs included, which is 159 mA over the 35,150 um2 core, or
 4.5 uA/um2. A strap of resistance ``r`` per um that collects a strip of width
 ``w`` and is fed every ``L`` um drops at most ``J w r L^2 / 8``:
@@ -255,7 +255,7 @@ falls there on this floorplan.
 The count comes from the 40 um that an ECO wire may run to its spare. Between
 two columns a point is at most 18.36 um from one in x, so rows up to
 2 sqrt(40\ :sup:`2` - 18.36\ :sup:`2`) = 71 um apart would do, and three rows
-would cover the core. We take four, so that each channel has a group beside
+would cover the core. The layout has four, so that each channel has a group beside
 each SRAM row and a fix in the channel logic never has to cross an SRAM. The
 script measures the reach on a 2 um raster of the free core and stops the
 flow if any point is farther than ``SPARE_REACH`` (40 um) from a grid point.

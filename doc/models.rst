@@ -1,8 +1,8 @@
 Protocol models
 ===============
 
-The ordering rule is the main job of Kniphofia-GTU, so we check it with two
-Murphi models before and alongside the RTL. Both run at the smallest size at
+The ordering rule is the main job of Kniphofia-GTU, so two
+Murphi models check it before and alongside the RTL. Both run at the smallest size at
 which requests collide, under Rumur, with ``make model`` (``make -C model``).
 The first model, ``model/links.m``, follows the messages of the rule: words
 on the links, the lane queues, watermarks, the minimum, the release and the
@@ -21,7 +21,7 @@ Running the models
 fails on a violated assertion or invariant, a deadlock, or a run longer than
 300 s. ``make -C model variants`` builds each model once for every decision
 in the table below with that decision turned off, and fails unless every such
-variant gives an error. This is how we know that each check can fail.
+variant gives an error. This shows that each check can fail.
 
 ================== ====================== ============ ========= =========
 Model              Level                  States       Rules     Run time
@@ -30,7 +30,7 @@ links              message                2,031,980    8.2 M     44 s
 release_pipeline   cycle                  3,580,181    24.8 M    147 s
 ================== ====================== ============ ========= =========
 
-These are the figures of our last run, on 2 threads. The 12 variants take
+These are the figures of the last run of ``make model``, on 2 threads. The 12 variants take
 about 4.5 minutes together. An unexpected message
 is an error in both models: a loser that finds its lane's replay register
 full, a write to a row that holds another bucket, a word of an earlier run

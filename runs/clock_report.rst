@@ -6,7 +6,7 @@ together, with the SRAM pins set early on purpose. Until now two reports gave
 different figures for that tree on the same layout. The project's own check
 quoted 71.7 ps skew, 320.4 ps insertion and SRAM pins 36.1 ps early at SS,
 while the integration notes quoted 63.0 ps, 316.0 ps and 30.2 ps from the
-flow's final clock report. Both were right by their own rules, so we now have
+flow's final clock report. Both were right by their own rules, so there is now
 one script (``scripts/clock_report.tcl``) that the own check, the run records
 and the hand-off all call through ``make clock-report``.
 
@@ -58,7 +58,7 @@ the cause there. The old own script on the hand-off SS SPEF gave::
 Its latest arrival agrees with the flow's 316.0 ps, so the skew and offset
 differ only by the midpoint rule. The README's 71.7 ps and 320.4 ps came
 from the sign-off command's own extraction in run ``signoff-clean2``. That
-SPEF is not kept, so we did not rerun it here.
+SPEF is not kept, so it was not rerun here.
 
 ============================== ========= ========= ==========
 Report (SS, func)              skew      latest    SRAM offset
@@ -76,7 +76,7 @@ against all registers (core and port), which moves it by 0.3 ps.
 Figures of layout-route11 (reference layout)
 --------------------------------------------
 
-We ran ``make clock-report`` on ``gtu_final.def`` with the hand-off SPEF files
+``make clock-report`` ran on ``gtu_final.def`` with the hand-off SPEF files
 ``gtu_SS.spef`` and ``gtu_FF.spef``. Every run passed, and the four runs took
 6 minutes 41 seconds at two sessions at a time. Both modes give the same
 arrivals, since the clock network does not depend on ``scan_en`` once it is
@@ -138,7 +138,7 @@ hold come from its own extraction and were not compared path by path.
 Self-test
 ---------
 
-We ran the clock and timing cases of ``make own-checks-selftest`` on the
+The clock and timing cases of ``make own-checks-selftest`` ran on the
 reference layout with the hand-off SPEF (10 minutes 22 seconds). Each bad
 input missed as it must:
 

@@ -23,8 +23,8 @@ The four pins hang on ``clknet_leaf_164_core_clk``, a leaf of 64 sinks
 whose BUFx12f sits east of the bank 3 and 4 SRAM pair at x = 174 um. Seven of
 its sinks lie west of the pair at x = 147 um, so the leaf's wire crosses the
 pair and comes back. Sixteen other leaves cross an SRAM in the same way, but
-with shorter wires or fewer far sinks. To judge fixes quickly we read the
-slew at every register clock pin at TT with the flow's own extraction, in a
+with shorter wires or fewer far sinks. To judge fixes quickly, the slew at every
+register clock pin at TT was read with the flow's own extraction, in a
 one-off timing session that was not committed. It read 61.9 ps where sign-off
 read 60.4 ps, so it errs on the safe side by about 1.5 ps.
 

@@ -2,9 +2,9 @@ Hold buffers by path class
 ==========================
 
 The signed-off layout (route11) carries 14,492 hold buffers, 924 um2 or 5.8%
-of the standard-cell area, against the specification's limit of 10%. We
-counted them by the kind of path they delay, found that four in five sit on
-scan shift paths, and re-ordered the scan chains after the clock tree to take
+of the standard-cell area, against the specification's limit of 10%. They
+were counted by the kind of path they delay, four in five sat on scan shift
+paths, and the scan chains were re-ordered after the clock tree to take
 about a fifth of those away.
 
 Counting them
@@ -66,7 +66,7 @@ flop to nearest flop. SI pins then move to the new predecessor, and
     [INFO FLW-0986] 6969 links between leaf nets before re-ordering
     [INFO FLW-0991] 1650 links between leaf nets after re-ordering
 
-Two first attempts taught us the rules that the script now keeps. When the
+Two first attempts gave the rules that the script now keeps. When the
 first flop of a chain changed, the port buffer behind ``scan_in`` still stood
 by the old first flop during hold repair, and the placer moved it back to the
 port afterwards, so about ten ``scan_in`` paths ended the stage up to 32 ps
@@ -136,7 +136,7 @@ field. Leaf2opt crosses leaves on nearly as many links as leaf (1,645 against
 1,650) and its order inside the leaves differs in most links. Its
 global-route hold repair added 2,616 buffers, most at SRAM inputs and
 logic-driven D pins, where leaf added 842, and the functional class grew by
-1,800 although the order touches no functional path. We could not tell how
+1,800 although the order touches no functional path. The runs could not tell how
 much of that comes from the order inside the leaves and how much from the
 spread of the global-route stage. Routed and extracted, leaf's setup is
 5.4 ps below route11's, and sign-off's is 0.5 ps below.
@@ -145,8 +145,8 @@ What is left: the hold margin
 -----------------------------
 
 Hold is repaired to 20 ps past zero (HOLD_SLACK_MARGIN), and that margin now
-sets most of the scan class. We took the scan shift buffers out of the
-global-route databases and read the scan input slack at FF on placement
+sets most of the scan class. The scan shift buffers were taken out of the
+global-route databases, and the scan input slack at FF was read on placement
 estimates:
 
 ======================== ======= =======
@@ -171,8 +171,8 @@ route::
 
 Without the HB1xp67 it has about 12 ps. A Q-to-SI path is a few microns of
 wire between neighbours, so routing and extraction move it far less than the
-port paths that the margin was set for. We tried a margin of its own for the
-scan inputs in two runs on top of leaf (layout-holdfix-margin10 and
+port paths that the margin was set for. A margin of its own for the
+scan inputs was tried in two runs on top of leaf (layout-holdfix-margin10 and
 layout-holdfix-margin10r), with the tree and routing hooks
 changed in a copy only (not committed). Every other end is repaired to 20 ps
 first, with the scan inputs held out by a hold false path, and then the
@@ -225,7 +225,7 @@ Not checked
 - Equivalence, the reset simulation and the other own checks were not run on
   the new netlists.
 - Setup at global route is below route11's in both re-ordered runs, and
-  negative in leaf. We did not find a setting that makes that stage repeat
+  negative in leaf. No setting was found that makes that stage repeat
   closely enough to separate the order's effect from the spread.
 
 On the release layout

@@ -2,8 +2,8 @@ Global route overflow over the field's middle
 =============================================
 
 Route11 left global routing with one track of overflow on 129 gcell edges.
-We repeated it on four threads (grtfix base), with the same figures to the
-track, and read its final congestion report::
+It was repeated on four threads (grtfix base), with the same figures to the
+track. Its final congestion report::
 
     [INFO GRT-9010] 129 gcell edges exceed the adjusted capacity by 129 tracks; all have free tracks.
 

@@ -3,7 +3,7 @@ Soft placement blockages over the field's middle
 
 With M4 at 15 % (Global route overflow over the field's middle), 33 of the 61
 overflowing edges still ran up the north band along bank 3's pin edge. The
-wires there pass through the band, so we kept cells off that column, which
+wires there pass through the band, so cells were kept off that column, which
 frees M2 and M4 from their local wiring. ``flow/macros.tcl`` now puts a soft
 placement blockage over the bands north and south of the field, from bank 3's
 halo (x = 150.776 um) to the backs of the second and third pairs

@@ -7,7 +7,7 @@ the routed layout the offset shrinks by 7.3 ps at SS (from 37.5) and by 3.7 ps
 at FF (from 31.0), so both would land near 30 if the tree step left about
 37.5 ps at SS and 33.5 ps at FF, a difference of 4 ps where it now has 6.5.
 
-We timed the tree of the grtfix base run (the same as route11's) at both
+The tree of the grtfix base run (the same as route11's) was timed at both
 corners with every delay cell, and then every column buffer, of the SRAM
 branch swapped to one size. The figures are on placement estimates:
 

@@ -3,11 +3,11 @@ Strap vias at the second pair's pin edge
 
 The global-route overflow of route11 sits on the gcell column just east of
 bank 3's pin edge (x = 152.776 um), over the north band and, less, over banks
-3 and 11. Before trying a fourth setting we looked for what sets that column
-apart. We loaded the clock-tree database of the reference run, routed it
+3 and 11. Before a fourth setting was tried, what sets that column apart was
+looked for. The clock-tree database of the reference run was loaded and routed
 again with the flow's settings (the same 135 edges in the first route, to the
-track) and counted, from the route guides, the wires that cross each vertical
-gcell edge on M2, M4 and M6. The router's own capacity per gcell comes from
+track), and the wires that cross each vertical gcell edge on M2, M4 and M6
+were counted from the route guides. The router's own capacity per gcell comes from
 its congestion reports.
 
 Cause
@@ -72,7 +72,7 @@ below the 26 of a plain column. Every pin edge has a strap column within
 2.6 um, so the straps alone do not single out bank 3. At the other edges the
 flow is 423 to 973 nets, well below capacity with or without the pinch.
 
-We also checked the other candidates. The SRAM clock branch puts its column
+The other candidates were checked too. The SRAM clock branch puts its column
 buffer at the middle of each channel (x = 142.9 um, y = 82.1 um in the second
 one) and its delay cells beside the gates, the same in every channel, and only
 one clock net crosses the column in the north band. Halos, row cuts and tap
@@ -111,7 +111,7 @@ Fix
 ``flow/pdn.tcl`` now gives the M2 to M5 connection ``-ongrid {M3 M4}``, so
 that every intermediate pad sits on a track and blocks only that one. The
 straps and their pitch are unchanged, and the floorplan's grid check still
-finds every VDD and VSS shape connected. We ran floorplan to
+finds every VDD and VSS shape connected. The flow ran from floorplan to
 global route on four threads with the netlist of route11 (layout-grtfix-ongrid):
 
 =============================== ==================== ====================
@@ -140,7 +140,7 @@ on a weak inverter::
          1   32.9  421.7  188.7  876.2 ^ rebuffer5815/Y (INVx1_ASAP7_75t_L)
 
 The repair after global route resized 2,794 cells and added no buffer here,
-where the base run added 332. With a single placement we cannot say how much
+where the base run added 332. A single placement cannot say how much
 of the loss is the scatter between placements (40 ps in the earlier
 attempts) and how much the grid.
 

@@ -4,7 +4,7 @@ Bank logic fenced beside its SRAMs
 With the strap vias on the M4 tracks (Strap vias at the second pair's pin
 edge), global routing still left one track of overflow on 22 gcell edges,
 along the column just east of bank 3's pin edge (x = 152.776 um) and mostly in
-the band north of the SRAM field. We ran the unchanged flow from the floorplan
+the band north of the SRAM field. The unchanged flow ran from the floorplan
 to global route on four threads (layout-grtfix-base5). It gave the same
 figures to the track as the main build::
 
@@ -13,8 +13,8 @@ figures to the track as the main build::
 Where the bank logic sits
 -------------------------
 
-We read the placed DEF of layout-grtfix-base5 and sorted every cell under
-``g_bank[k].u_bank`` by band. The north band lies above y = 100.56 um, the
+The placed DEF of layout-grtfix-base5 was read, and every cell under
+``g_bank[k].u_bank`` sorted by band. The north band lies above y = 100.56 um, the
 SRAM rows between 33.36 and 100.56 um, and the south band below them. Half of
 the bank logic of either row sits in the north band. The south row's logic
 never reaches the south band, and much of it sits over the north row:
@@ -36,7 +36,7 @@ and ``u_control.u_cdc`` (1,204 cells), from x = 135 to 256 um and y = 4 to
 nets leave the CDC for the AHB registers and the control logic.
 
 The route guides of the main build show 1,360 nets crossing x = 153.33 um in
-the north band. We traced each one through the top-level gates and buffers to
+the north band. Each one was traced through the top-level gates and buffers to
 the units at its ends:
 
 ================================================ =====
@@ -53,8 +53,8 @@ Nearly half of the traffic is local bank wiring that runs along the band
 because the logic is spread east of its SRAMs, and a fifth of the whole
 belongs to the south row.
 
-What we tried
--------------
+What was tried
+--------------
 
 Each attempt created placement regions ahead of the first global placement
 (``PRE_GLOBAL_PLACE_SKIP_IO_TCL``), found the SRAMs and the ``g_bank[k]``

@@ -1,5 +1,5 @@
 Layout with spare cells, on-track strap vias and re-ordered chains
-=================================================================
+==================================================================
 
 Three changes were made side by side on separate copies of the flow and
 then joined on the main build: spare cells after global placement (Floorplan,
@@ -35,7 +35,7 @@ The clock report of the hand-off of ``layout-int2`` gives 69.1 ps of skew
 and 332.7 ps of insertion delay at SS over all ``core_clk`` sinks, in both
 modes, against 70.2 ps and 316.0 ps on ``layout-route11``. The core flops now
 spread over 61.0 ps where they spread over 42.3 ps, and the latest flop is
-16.7 ps later. We did not trace that to one of the three changes. The SRAM
+16.7 ps later. That was not traced to one of the three changes. The SRAM
 pins lie 26.4 ps (SS) and 27.1 ps (FF) before the core flops' mean.
 
 The overflow rose from 22 to 107 edges between the two runs, on the same

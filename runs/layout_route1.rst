@@ -3,7 +3,7 @@ First routed pass
 
 The trial netlist (16 scan ports, chains of up to 1,200 flops) went from the
 clock tree to GDS in one make call, in about three minutes on 8 threads, and
-we ran the sign-off command's slack and electrical checks on its final DEF.
+the sign-off command's slack and electrical checks ran on its final DEF.
 
 =============================== ======================
 Figure                          first routed pass

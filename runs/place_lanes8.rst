@@ -1,7 +1,7 @@
 Placement of the shipped netlist
 ================================
 
-We placed the ``LANES`` = 8 netlist, the first with 20 scan ports, through
+The ``LANES`` = 8 netlist, the first with 20 scan ports, was placed through
 the flow's placement stage on 4 threads (1 minute 23 seconds), to see
 whether the placed timing at the slow corner comes within 5% of the period
 before any clock tree is built.

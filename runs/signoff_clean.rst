@@ -1,7 +1,7 @@
 Whole sign-off from a clean checkout
 ====================================
 
-We ran ``make signoff`` on a clean checkout of commit a761602 (8 threads
+``make signoff`` ran on a clean checkout of commit a761602 (8 threads
 for the flow, ``-j 6`` for the sign-off command). It rebuilt synthesis,
 floorplan, placement, clock tree, routing and GDS, then ran the whole
 sign-off command with ``--record`` and the project's own checks. The flow

@@ -1,7 +1,7 @@
 Sizing synthesis
 ================
 
-We synthesized the full RTL, as first completed, twice,
+The full RTL, as first completed, was synthesized twice,
 once with ``LANES`` = 16 and once with ``LANES`` = 8, using the project's
 synthesis script at the slow corner with LVT cells, registers kept as
 written and no scan. The only difference was the top-level parameter.

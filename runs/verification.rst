@@ -13,8 +13,8 @@ with six survivors::
             note: survivor 90 (control): rtl/gtu_watermark.sv:74: '!total_minimum[40]' stuck at 1, in the logic of u_watermark.global_valid
             note: survivor 100 (control): rtl/gtu_watermark.sv:97: the value after 'end else if (flush) begin' stuck at 1 ...
 
-That was 26 of 30 in the whole draw and 18 of 20 in control logic. We read
-each survivor against the RTL at ``LANES = 8``. Four could be reached and
+That was 26 of 30 in the whole draw and 18 of 20 in control logic. Each
+survivor was read against the RTL at ``LANES = 8``. Four could be reached and
 got a better test, and the RTL was not changed for any of them. The bench
 already has the twelve runs that the sign-off command allows, so the new
 checks went into existing runs.
