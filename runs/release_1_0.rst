@@ -134,6 +134,66 @@ Every own check passed in the same ``make signoff``::
 The SRAM clock pins' offset from the core flops' mean was -27.7 ps at SS and
 -28.6 ps at FF in both modes.
 
+State loop
+~~~~~~~~~~
+
+The own timing check's path report of the sequencer's state loop, at SS in
+``func`` on sign-off's parasitics: the state register through the hit logic
+back to itself in one ``core_clk`` period, with no multicycle path and no
+maximum-delay exception::
+
+    Startpoint: u_control.u_sequencer.state[1]$_SDFFE_PP0P_
+                (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_control.u_sequencer.state[1]$_SDFFE_PP0P_
+              (rising edge-triggered flip-flop clocked by core_clk)
+    Path Group: core_clk
+    Path Type: max
+
+    Fanout    Cap   Slew  Delay   Time   Description
+    -------------------------------------------------------------------------
+                            0.0    0.0   clock core_clk (rise edge)
+                            0.0    0.0   clock source latency
+         1    2.4   15.8    4.3    4.3 ^ core_clk (in)
+         2   22.8   17.8   28.6   32.9 ^ clkbuf_0_core_clk/Y (BUFx24_ASAP7_75t_L)
+         6   61.2   61.1   63.7   96.6 ^ clkbuf_1_0__f_core_clk/Y (BUFx16f_ASAP7_75t_L)
+         1    6.2   17.8   82.5  179.1 ^ clkbuf_2_4__f_core_clk/Y (BUFx16f_ASAP7_75t_L)
+        24   91.4   90.7   45.7  224.8 ^ clkbuf_leaf_4_core_clk/Y (BUFx16f_ASAP7_75t_L)
+        49   42.6   43.2   69.7  294.5 ^ clkbuf_leaf_182_core_clk/Y (BUFx24_ASAP7_75t_L)
+                    46.5    6.6  301.2 ^ u_control.u_sequencer.state[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+         1    0.3   17.8   62.7  363.9 ^ u_control.u_sequencer.state[1]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+         1    1.2   26.3   29.4  393.3 ^ hold23051/Y (HB1xp67_ASAP7_75t_L)
+         7    5.9   30.2   22.0  415.3 v u_control._3969_/Y (INVx2_ASAP7_75t_L)
+        10   10.7   68.5   40.5  455.8 ^ rebuffer3989/Y (INVx2_ASAP7_75t_L)
+        12   10.9   72.2   61.0  516.8 ^ u_control._4080_/Y (OR2x2_ASAP7_75t_L)
+         5    5.7   40.3   51.1  567.8 ^ u_control.u_sequencer._07174_/Y (OR2x2_ASAP7_75t_L)
+         1    0.5   14.8   12.9  580.7 v u_control.u_sequencer._07175_/Y (INVx1_ASAP7_75t_L)
+         1    2.2   25.0   31.6  612.4 v u_control.u_sequencer._07176_/Y (AND5x1_ASAP7_75t_L)
+         1    0.7   11.6   29.2  641.6 v u_control.u_sequencer._07177_/Y (AND5x1_ASAP7_75t_L)
+         1    0.6   16.7   40.5  682.1 v u_control.u_sequencer._07184_/Y (OR4x1_ASAP7_75t_L)
+         1    1.0   17.8   36.6  718.6 v u_control.u_sequencer._07185_/Y (OR3x1_ASAP7_75t_L)
+         4    2.8   35.3   47.1  765.8 v u_control.u_sequencer._07329_/Y (AO221x1_ASAP7_75t_L)
+         2    3.1   20.2   36.5  802.3 v u_control.u_sequencer._07330_/Y (AND2x2_ASAP7_75t_L)
+        20   14.8   93.9   46.3  848.6 ^ u_control.u_sequencer._07331_/Y (INVx2_ASAP7_75t_L)
+         8    7.5   55.7   43.3  891.9 v rebuffer7541/Y (INVx2_ASAP7_75t_L)
+         2    1.3   35.3   25.8  917.7 ^ u_control.u_sequencer._07462_/Y (OAI21x1_ASAP7_75t_L)
+         1    0.5   15.8   28.4  946.1 ^ u_control.u_sequencer._07546_/Y (AND3x1_ASAP7_75t_L)
+         1    0.6   17.9   27.2  973.3 ^ u_control.u_sequencer._07574_/Y (AO32x1_ASAP7_75t_L)
+                    17.9    0.0  973.3 ^ u_control.u_sequencer.state[1]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+                                 973.3   data arrival time
+        ... capture clock path through the same buffers ...
+                    41.2    5.3 1255.7 ^ u_control.u_sequencer.state[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+                          -30.0 1225.7   clock uncertainty
+                           45.5 1271.2   clock reconvergence pessimism
+                          -22.6 1248.6   library setup time
+                                1248.6   data required time
+    -------------------------------------------------------------------------
+                                1248.6   data required time
+                                -973.3   data arrival time
+    -------------------------------------------------------------------------
+                                 275.3   slack (MET)
+
+    PASS state_loop_single_cycle 275.3 ps slack at SS func, launch core_clk 0.0 ps, capture core_clk 1000.0 ps, one period 1000.0 ps, no max_delay exception
+
 Views
 -----
 
