@@ -3,6 +3,7 @@
 
 usage: own_bad_inputs.py KIND IN OUT [MORE]
   scan-link NETLIST OUT CHAIN_LIST   chain 0 skips one flop in its middle
+  scan-swap CHAIN_LIST OUT           chain 0 lists two neighbours in its middle the other way round
   cut-register NETLIST OUT NAME      the flop whose name holds NAME loads an unknown
   slvt DEF OUT                       every LVT cell becomes SLVT
   hold DEF OUT                       8,000 buffers named as hold repair names them
@@ -51,6 +52,22 @@ def scan_link(netlist, out, chain_list):
         lines[index] = re.sub(r"\.SI\([^)]*\)", lambda match: f".SI({feed})", lines[index])
     open(out, "w").write("\n".join(lines))
     print(f"chain 0: {flops[middle]} takes {flops[middle - 1]}'s scan input")
+
+
+def scan_swap(chain_list, out):
+    lines = open(chain_list).read().split("\n")
+    flops = []
+    for index, line in enumerate(lines):
+        if line.startswith("chain 1 "):
+            break
+        if line.strip() and not line.startswith(("#", "chain")):
+            flops.append(index)
+    if len(flops) < 4:
+        fail(f"chain 0 of {chain_list} is too short to swap")
+    first, second = flops[len(flops) // 2 - 1], flops[len(flops) // 2]
+    lines[first], lines[second] = lines[second], lines[first]
+    open(out, "w").write("\n".join(lines))
+    print(f"chain 0: {lines[second].strip()} and {lines[first].strip()} listed the other way round")
 
 
 def cut_register(netlist, out, name):
@@ -201,6 +218,7 @@ def state_multicycle(constraints, out):
 
 KINDS = {
     "scan-link": scan_link,
+    "scan-swap": scan_swap,
     "cut-register": cut_register,
     "slvt": slvt,
     "hold": hold,
