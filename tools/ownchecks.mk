@@ -48,10 +48,12 @@ own-reset-x: $(OWN_DIR)/cell_wrappers.v
 	$(own_record) $(OWN_PENDING) reset_unknown_outputs $$status $(OWN_DIR)/reset_x \
 	  $(addprefix $(OWN_DIR)/reset_x/reset_unknown_,rtl.log synth.log layout.log)
 
-# Scan shift through every chain of the stitched netlist
+# Scan shift through every chain of the stitched netlist, after a trace of each chain's
+# order through the netlist against the chain list; both run, and either fails the check.
 own_scan_run = python3 scripts/scan_chain_expect.py $(2) $(1) $(3)/chains.txt > $(3)/shift.log 2>&1 && \
+	( order=0; python3 scripts/scan_chain_trace.py $(2) $(1) >> $(3)/shift.log 2>&1 || order=1; \
 	$(own_poppy) $(own_cells) $(1) tb/scan_shift_tb.sv --top scan_shift_tb \
-	-G CHAINS=$$(wc -l < $(3)/chains.txt) +chains=$(3)/chains.txt >> $(3)/shift.log 2>&1
+	-G CHAINS=$$(wc -l < $(3)/chains.txt) +chains=$(3)/chains.txt >> $(3)/shift.log 2>&1 && exit $$order )
 own-scan-shift: $(OWN_DIR)/cell_wrappers.v
 	mkdir -p $(OWN_DIR)/scan
 	status=0; $(call own_scan_run,$(OWN_NETLIST),$(OWN_CHAINS),$(OWN_DIR)/scan) || status=$$?; \
@@ -145,6 +147,10 @@ own-checks-selftest: $(OWN_DIR)/cell_wrappers.v
 	python3 scripts/own_bad_inputs.py scan-link $(OWN_NETLIST) $(OWN_BAD)/scan/gtu_bad.v $(OWN_CHAINS)
 	$(call own_scan_run,$(OWN_BAD)/scan/gtu_bad.v,$(OWN_CHAINS),$(OWN_BAD)/scan) || true
 	$(call own_expect_miss,scan_shift,$(OWN_BAD)/scan/shift.log)
+	python3 scripts/own_bad_inputs.py scan-swap $(OWN_CHAINS) $(OWN_BAD)/scan/chains_swapped.txt
+	python3 scripts/scan_chain_trace.py $(OWN_BAD)/scan/chains_swapped.txt $(OWN_NETLIST) \
+	  > $(OWN_BAD)/scan/order.log 2>&1 || true
+	$(call own_expect_miss,scan_order,$(OWN_BAD)/scan/order.log)
 	python3 scripts/own_bad_inputs.py slvt $(OWN_DEF) $(OWN_BAD)/layout/slvt.def
 	-$(call own_layout_run,vt_share,$(OWN_BAD)/layout/vt_share.txt,DEF=$(OWN_BAD)/layout/slvt.def,$(OWN_BAD)/pending)
 	$(call own_expect_miss,slvt_share,$(OWN_BAD)/layout/vt_share.txt)
