@@ -7,9 +7,11 @@ usage: own_bad_inputs.py KIND IN OUT [MORE]
   cut-register NETLIST OUT NAME      the flop whose name holds NAME loads an unknown
   slvt DEF OUT                       every LVT cell becomes SLVT
   hold DEF OUT                       8,000 buffers named as hold repair names them
-  m7-wire DEF OUT                    a signal wire on M7 inside the first reserved band, every
-                                     second band unreserved
-  m7-abstract DEF OUT                an abstract LEF with an M7 obstruction over that band
+  m7-wire DEF OUT [FLOORPLAN_DEF]    a signal wire on M7 inside the first reserved band, every
+                                     second band unreserved; the bands from FLOORPLAN_DEF
+                                     where DEF has none
+  m7-abstract DEF OUT                an abstract LEF with an M7 obstruction over the first
+                                     band of DEF (the floorplan's)
   clock-skew DEF OUT                 six buffers in front of one SRAM's read clock pin
   outline DEF OUT                    the die 5% wider than placed
   no-port-delays SDC OUT             no input or output delay on the link and trigger ports
@@ -121,8 +123,15 @@ def first_m7_band(text):
     return [int(value) for value in match.groups()]
 
 
-def m7_wire(definition, out):
+def m7_wire(definition, out, floorplan=None):
     text = open(definition).read()
+    # The router's final DEF carries no blockages: take the floorplan's M7 reservation.
+    if floorplan and not re.search(r"^BLOCKAGES ", text, re.M):
+        section = re.search(r"^BLOCKAGES \d+ ;\n.*?^END BLOCKAGES\n", open(floorplan).read(), re.M | re.S)
+        special = re.search(r"^SPECIALNETS ", text, re.M)
+        if not section or not special:
+            fail(f"no BLOCKAGES in {floorplan} or no SPECIALNETS in {definition}")
+        text = text[:special.start()] + section.group(0) + text[special.start():]
     x0, y0, x1, y1 = first_m7_band(text)
     _, nets = sections(text)
     entry = re.compile(r"^    - (\S+) .*?\+ USE SIGNAL", re.M | re.S)
