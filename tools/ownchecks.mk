@@ -157,8 +157,8 @@ own-checks-selftest: $(OWN_DIR)/cell_wrappers.v
 	python3 scripts/own_bad_inputs.py hold $(OWN_DEF) $(OWN_BAD)/layout/hold.def
 	-$(call own_layout_run,hold_buffers,$(OWN_BAD)/layout/hold_buffers.txt,DEF=$(OWN_BAD)/layout/hold.def,$(OWN_BAD)/pending)
 	$(call own_expect_miss,hold_buffer_area,$(OWN_BAD)/layout/hold_buffers.txt)
-	python3 scripts/own_bad_inputs.py m7-wire $(OWN_DEF) $(OWN_BAD)/layout/m7.def
-	python3 scripts/own_bad_inputs.py m7-abstract $(OWN_DEF) $(OWN_BAD)/layout/abstract.lef
+	python3 scripts/own_bad_inputs.py m7-wire $(OWN_DEF) $(OWN_BAD)/layout/m7.def $(OWN_FLOORPLAN_DEF)
+	python3 scripts/own_bad_inputs.py m7-abstract $(OWN_FLOORPLAN_DEF) $(OWN_BAD)/layout/abstract.lef
 	-$(call own_layout_run,m7_use,$(OWN_BAD)/layout/m7_use.txt,DEF=$(OWN_BAD)/layout/m7.def FLOORPLAN_DEF=$(OWN_BAD)/layout/m7.def ABSTRACT_LEF=$(OWN_BAD)/layout/abstract.lef,$(OWN_BAD)/pending)
 	$(call own_expect_miss,m7_reserved_share,$(OWN_BAD)/layout/m7_use.txt)
 	$(call own_expect_miss,m7_signal_wires,$(OWN_BAD)/layout/m7_use.txt)
