@@ -341,6 +341,11 @@ ASAP7 scan flop has an asynchronous clear.
 ``chain <k> <clock> <length>``, followed by its flops from ``scan_in`` to
 ``scan_out``, one instance name a line. SDFH has only an inverted output, so
 a bit reaches ``scan_out`` inverted once for every flop it has passed.
+The links between flops hold only buffers, delay cells and an even number
+of inverters. A trace of every chain through ``gtu.v`` of the release layout
+found the 17,740 flops in the order of this file (own scan check, run on the
+release run's netlist after the release; runs "Release 1.0"). The 28 spare
+flops and the 8 reset synchronizer flops are on no chain.
 
 SRAM layout
 -----------

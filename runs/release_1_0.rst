@@ -265,3 +265,46 @@ Layout picture
 ``make picture-routed`` drew ``doc/gtu_routed.png`` from the run's routed
 DEF. It came out byte for byte the same as the committed picture, which the
 README shows.
+
+After the release
+-----------------
+
+Two changes to the project's own checks came after the release commit and
+change nothing that the layout or the views are built from.
+
+The own scan check of the release simulated each chain's length and
+inversion, not the order of its flops. Commits dce468b and 554e910 add a
+trace of every chain through the netlist (``scripts/scan_chain_trace.py``):
+from ``scan_in`` through buffers, delay cells and inverters to each SI pin,
+and on to ``scan_out``, compared flop by flop with the chain list. On the
+release run's netlist and chain list (``make own-scan-shift`` with
+``FLOW_DIR`` set to that run's build)::
+
+    scan_chain_expect: 20 chains, 17740 flops, longest 907, 28 spare flops off the chains
+    PASS scan_order 0 of 20 chains differ from the chain list, 17740 flops traced
+    PASS scan_shift 0 of 20 chains wrong, 1035 shift cycles
+    scan_shift: passed (scan_order, scan_shift)
+
+A first version of the trace missed chains 8 and 9: timing repair had put
+``CKINVDCx16`` and ``CKINVDCx20`` inverters on two links, which the trace
+did not yet take for inverters. Each of those links holds two inverters, so
+the chain list's inversions stand.
+
+``make own-checks-selftest`` on the same build (16 minutes) then found that
+the M7 bad inputs could not be made: the router's final DEF carries no
+blockages, and the generator looked for the reservation there. Commits
+64697cc and d552ffd take it from the floorplan DEF. With that, every bad
+input missed as it must, the swapped chain list among them::
+
+    selftest reset_unknown_synth: missed as it must
+    selftest scan_shift: missed as it must
+    selftest scan_order: missed as it must
+    selftest slvt_share: missed as it must
+    selftest hold_buffer_area: missed as it must
+    selftest m7_reserved_share: missed as it must
+    selftest m7_signal_wires: missed as it must
+    selftest m7_abstract_free: missed as it must
+    selftest clock_skew_core: missed as it must
+    selftest clock_groups: missed as it must
+    selftest state_loop_single_cycle: missed as it must
+    selftest outline_unchanged: missed as it must
