@@ -17,7 +17,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: floorplan place cts grt route final signoff check-flow-logs check-floorplan \
 	check-floorplan-bad ci-flow signoff-early signoff-ci model ci picture picture-routed handoff handoff-check \
-	handoff-check-bad views handoff-record clean
+	handoff-check-bad views handoff-record port-budget-fixed clean
 
 floorplan: $(FLOW_DIR)/floorplan.stamp
 
@@ -194,6 +194,25 @@ handoff-check-bad: handoff
 	for key in abstract_m9_free abstract_m7_open $(foreach mode,$(HANDOFF_MODES),model_corners_gtu_$(mode)); do \
 	  grep -q "^MISS $$key " $(HANDOFF_BAD)/check.log || { echo "hand-off check passed bad views on $$key"; exit 1; }; \
 	done
+
+# Port budgets as fixed delays, for a timer without the sign-off helper: each hand-off corner
+# timed in OpenROAD on the hand-off's parasitics, once with the functional SDC and once with
+# the fixed copy that the first session writes. A measurement for the integration notes.
+PORT_FIXED_DIR ?= $(HANDOFF_DIR)/flow/port_budgets
+port_fixed_run = CORNER=$(1) DEF=$(FINAL_DEF) SPEF=$(HANDOFF_DIR)/gtu_$(1).spef SDC=constraints/gtu_func.sdc \
+	FIXED_SDC=$(PORT_FIXED_DIR)/gtu_func_fixed_$(1).sdc REPORT=$(PORT_FIXED_DIR)/$(2)_$(1).txt $(3) \
+	timeout 1800 openroad -exit -no_init -threads 1 scripts/port_budget_fixed.tcl > $(PORT_FIXED_DIR)/$(2)_$(1).log 2>&1
+port-budget-fixed: $(FINAL_DEF) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/gtu_$(corner).spef)
+	rm -rf $(PORT_FIXED_DIR) && mkdir -p $(PORT_FIXED_DIR)
+	status=0; pids=""; for corner in $(HANDOFF_CORNERS); do \
+	  ( $(call port_fixed_run,$$corner,sdc) && $(call port_fixed_run,$$corner,fixed,FIXED=1) ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(HANDOFF_CORNERS); do for delays in sdc fixed; do \
+	  report=$(PORT_FIXED_DIR)/$${delays}_$$corner.txt; \
+	  [ $$(grep -c "^$$corner  *$$delays " $$report 2> /dev/null) -eq 5 ] || { echo "$$report: no complete table"; status=1; }; \
+	  grep -h "^$$corner  *$$delays \|^reference" $$report 2> /dev/null; \
+	done; done | tee $(PORT_FIXED_DIR)/port_budget_fixed.txt; \
+	exit $$status
 
 # Committed copies of the small views, which sign-off compares with each
 # build. After a change to the layout or the constraints, run this target and
