@@ -201,30 +201,38 @@ arrival lies about 35 ps before the flops' mean, and the session read a
 false hold miss of 8.0 ps on the input ports; the models were byte for byte
 the same either way.
 
-The conversion was tried on the views of an earlier layout,
-``layout-route11``, at SS with the router's timer, once with the SDC and
-once with the fixed delays in its place, and was not repeated on the release
-layout. The worst slack of each interface (ps) was:
+``make port-budget-fixed`` checks the conversion in OpenROAD, on the
+routed netlist and the hand-off's SPEF at each corner: once with
+``gtu_func.sdc``, and once with a copy in which every port delay is the fixed
+delay against the clock port, made by the rules above from the reference
+arrivals of the same session. On the release layout (run ``release-1.0``'s
+build) the worst slack of each interface (ps) was:
 
-================= ============= ============= ============== ==============
-Interface         Setup, SDC    Setup, fixed  Hold, SDC      Hold, fixed
-================= ============= ============= ============== ==============
-link inputs       154.7         154.7         8.6            8.5
-link outputs      230.7         222.1         124.3          109.5
-trigger word      95.3          83.5          113.9          102.1
-AHB inputs        415.0         414.9         47.7           47.6
-AHB outputs       466.9         694.2         67.1           49.6
-================= ============= ============= ============== ==============
+============= ======== ========= ======== ========= ======== ========= ======== =========
+Interface     SS setup           SS hold            FF setup           FF hold
+------------- ------------------ ------------------ ------------------ ------------------
+\              SDC      fixed     SDC      fixed     SDC      fixed     SDC      fixed
+============= ======== ========= ======== ========= ======== ========= ======== =========
+link inputs   82.4     82.4      40.6     40.5      329.9    329.9     21.6     21.6
+link outputs  143.3    123.3     143.5    97.5      341.1    330.1     66.9     38.4
+trigger word  120.2    74.3      154.5    108.6     246.2    217.7     80.1     51.6
+AHB inputs    406.5    406.5     62.3     62.3      688.7    688.8     24.7     24.8
+AHB outputs   482.1    714.4     98.4     56.2      751.8    902.0     52.6     27.7
+============= ======== ========= ======== ========= ======== ========= ======== =========
 
-The fixed delays lose the pessimism removal on the clock path common to the
-reference register and the block's own flops, so they are up to 17.6 ps
-tighter on the clocked paths. The one path that comes out looser is the
-worst AHB output path, from ``fabric_rst_n`` to ``ahb_hreadyout`` under its
-2000 ps maximum delay. There the timer does not add the reference
-register's arrival to the SDC's output delay, while the fixed delay already
-holds it, so the fixed delays give that path 227.3 ps more. The worst
-clocked AHB output path reads 808.1 ps with the SDC and 790.5 ps with the
-fixed delays.
+On inputs the two agree to 0.1 ps. On outputs the fixed delays are tighter,
+by up to 46.0 ps, since they lose the pessimism removal on the clock path
+that the launching flop shares with the reference register. The one figure
+that comes out looser is the AHB output setup: its worst path runs from
+``fabric_rst_n`` to ``ahb_hreadyout`` under a 2000 ps maximum delay, where
+the timer does not add the reference arrival to the SDC's output delay while
+the fixed delay already holds it, so that path gains the early arrival
+(232.3 ps at SS). OpenROAD's helper chose other reference registers than the
+router's timer did (at SS, ``u_release.read_cycle[10]$_DFFE_PP_`` with
+248.4 ps early and 294.4 ps late on ``core_clk``), so its fixed delays lie
+up to 10 ps from the table above: a timer's own figures differ by that much.
+A one-off comparison on ``layout-route11`` with the router's timer had
+found the fixed delays up to 17.6 ps tighter.
 
 Clocks
 ------
