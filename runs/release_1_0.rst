@@ -308,3 +308,11 @@ input missed as it must, the swapped chain list among them::
     selftest clock_groups: missed as it must
     selftest state_loop_single_cycle: missed as it must
     selftest outline_unchanged: missed as it must
+
+``make port-budget-fixed`` (commit 8c9dfef) ran on the release run's build
+with ``FLOW_DIR`` and ``HANDOFF_DIR`` set to it and its inputs held as built
+(``-o``), in 9 minutes 38 seconds beside other runs. Its table is in the
+integration notes, section Port budgets. The session stopped with an error,
+as it must, on a copy of ``gtu_func.sdc`` without port budgets::
+
+    Error: port_budget_fixed.tcl, 53 no max path -from link*_valid link*_data[*]
