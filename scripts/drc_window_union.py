@@ -4,9 +4,10 @@
 Sign-off's DRC on this kit runs the deck on a sample of the die's windows, one GDS file a
 window in its drc/ folder, and another --seed draws another sample. A window file holds the
 shapes that touch its window, so its place is read from its layers: in x, the widest
-layer extent under 15 um gives a span (in y, the tallest), and the window is the column and
-row of the die's COLUMNS x ROWS grid that overlaps that span most. Prints each folder's count and the union, and exits 1 on a folder without
-window files or a window it can't place.
+layer extent under 15 um gives a span (in y, the tallest), and the window is the column
+and row of the die's COLUMNS x ROWS grid that overlaps that span most. Prints each folder's
+count and the union, and exits 1 on a folder without window files or a window it can't
+place.
 
 usage: drc_window_union.py DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_FOLDER...
 (run with a Python that has the klayout module)
