@@ -417,6 +417,9 @@ Open points
   ``release-1.0``).
 * Global routing ends with 107 gcell edges over capacity by one track
   (release layout). Detailed routing and the sign-off DRC are clean.
+* Sign-off's DRC checks a sample of 76 of the die's 378 windows a run.
+  Fifteen draws on the release layout covered 335 windows, all clean; 43
+  were never checked (runs "Release 1.0").
 * The static drop leaves the chip 0.58% of the 2% on ``VDD``
   (``release-1.0``, see Power).
 * The timing models are written by the router's own timer, which reads the

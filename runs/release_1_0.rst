@@ -316,3 +316,36 @@ integration notes, section Port budgets. The session stopped with an error,
 as it must, on a copy of ``gtu_func.sdc`` without port budgets::
 
     Error: port_budget_fixed.tcl, 53 no max path -from link*_valid link*_data[*]
+
+Sign-off's DRC on this kit runs the deck on 76 of the die's 378 windows of
+about 10 um, drawn by the run's seed. To see more of the release layout,
+the DRC check alone ran fourteen more times on the release run's build, from
+its checkout, each into a folder of its own::
+
+    signoff run signoff/gtu.toml -D synth_dir=build/synth -D flow=build/flow \
+        --only drc --seed N -j 4 --out .../drc/seedN       # N = 2 to 15, -j 3 for 12 and 13
+
+Each passed with 0 violations (``PASS  drc  3 of 3 items passed``, 16 to 21
+minutes each, up to three side by side). ``scripts/drc_window_union.py``
+placed each window file on the die's 27 x 14 grid from its own shapes and
+counted the windows that the fifteen draws (the release run's and these)
+covered together::
+
+    release-1.0 signoff/gtu/drc: 76 window files, 76 distinct windows
+    drc/seed2/drc: 76 window files, 76 distinct windows
+    drc/seed3/drc: 76 window files, 76 distinct windows
+    drc/seed4/drc: 76 window files, 76 distinct windows
+    drc/seed5/drc: 76 window files, 76 distinct windows
+    drc/seed6/drc: 76 window files, 76 distinct windows
+    drc/seed7/drc: 76 window files, 76 distinct windows
+    drc/seed8/drc: 76 window files, 76 distinct windows
+    drc/seed9/drc: 76 window files, 76 distinct windows
+    drc/seed10/drc: 76 window files, 76 distinct windows
+    drc/seed11/drc: 76 window files, 76 distinct windows
+    drc/seed12/drc: 76 window files, 76 distinct windows
+    drc/seed13/drc: 76 window files, 76 distinct windows
+    drc/seed14/drc: 76 window files, 76 distinct windows
+    drc/seed15/drc: 76 window files, 76 distinct windows
+    union: 335 of 378 windows
+
+The other 43 windows were not checked by any draw.
