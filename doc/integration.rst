@@ -94,7 +94,9 @@ gtu_shift_TT.lib   shift    TT     0.70 V, 25 C   1, 1             no
 ================== ======== ====== ============== ================ ==========
 
 Sign-off judges setup and hold at SS and FF. The TT models are there for
-typical analysis and power, and no target is judged at TT.
+typical analysis and power; at TT sign-off judges the clock slew (55.9 ps
+against 60 ps in ``release-1.0``), which no model carries, and reports the
+slack without a limit of its own (+197.4 ps setup and +15.9 ps hold).
 
 In both modes ``scan_en`` and ``test_mode`` are held by case analysis, so no
 model has an arc on those two pins. The chip must hold them at the values of
