@@ -87,16 +87,17 @@ File               Mode     Corner Supply, temp.  ``scan_en``,     Signed off
 ================== ======== ====== ============== ================ ==========
 gtu_func_SS.lib    func     SS     0.63 V, 100 C  0, 0             yes
 gtu_func_FF.lib    func     FF     0.77 V, 0 C    0, 0             yes
-gtu_func_TT.lib    func     TT     0.70 V, 25 C   0, 0             no
+gtu_func_TT.lib    func     TT     0.70 V, 25 C   0, 0             yes
 gtu_shift_SS.lib   shift    SS     0.63 V, 100 C  1, 1             yes
 gtu_shift_FF.lib   shift    FF     0.77 V, 0 C    1, 1             yes
-gtu_shift_TT.lib   shift    TT     0.70 V, 25 C   1, 1             no
+gtu_shift_TT.lib   shift    TT     0.70 V, 25 C   1, 1             yes
 ================== ======== ====== ============== ================ ==========
 
-Sign-off judges setup and hold at SS and FF. The TT models are there for
-typical analysis and power; at TT sign-off judges the clock slew (55.9 ps
-against 60 ps in ``release-1.0``), which no model carries, and reports the
-slack without a limit of its own (+197.4 ps setup and +15.9 ps hold).
+Sign-off times both modes at all three corners and holds every slack at
+zero or more: in ``release-1.0`` the worst TT slack was +197.4 ps setup and
++15.9 ps hold. It also judges the clock slew at TT (55.9 ps against 60 ps),
+which no model carries. The specification states its targets at SS, and
+hold also at FF.
 
 In both modes ``scan_en`` and ``test_mode`` are held by case analysis, so no
 model has an arc on those two pins. The chip must hold them at the values of
