@@ -1,7 +1,9 @@
-// Event and sequencer counters, 32 bits, wrapping, cleared by reset and run start.
+// Event and sequencer counters, 32 bits, cleared by reset and run start.
 // Each count is kept as two 16-bit halves. A flag registered with the lower half tells
 // when that half is all ones, so the carry into the upper half starts at a register and
 // no path runs through more than 16 bits of a count.
+// Every count wraps but the trigger count, which from release 1.1 saturates: at all ones
+// its clock gate stays closed on a fire, so the count holds until the next clear.
 
 module gtu_counters (
     input  logic              core_clk,
@@ -68,10 +70,19 @@ module gtu_counters (
         logic [15:0] lower;
         logic [15:0] upper;
         logic        full;
+        logic        saturated;
+
+        // full is set exactly when lower is all ones, so full and an all-ones upper
+        // half make the whole count all ones
+        if (i == COUNTS - 1) begin : g_saturate
+            assign saturated = full && &upper;
+        end else begin : g_wrap
+            assign saturated = 1'b0;
+        end
 
         gtu_clock_gate u_gate (
             .clk         (core_clk),
-            .enable      (strobe[i] || clear),
+            .enable      ((strobe[i] && !saturated) || clear),
             .test_enable (scan_en),
             .gated_clk   (count_clk)
         );
