@@ -16,7 +16,7 @@ FINAL_NETLIST = $(FLOW_DIR)/gtu_final.v
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: floorplan place cts grt route final signoff check-flow-logs check-floorplan \
-	check-floorplan-bad ci-flow signoff-early signoff-ci model ci picture picture-routed handoff handoff-check \
+	check-floorplan-bad ci-flow signoff-early signoff-ci model ci picture picture-routed picture-eco handoff handoff-check \
 	handoff-check-bad views handoff-record port-budget-fixed clean
 
 floorplan: $(FLOW_DIR)/floorplan.stamp
@@ -99,11 +99,24 @@ picture: doc/gtu_placed.png
 
 picture-routed: doc/gtu_routed.png
 
-doc/gtu_placed.png: $(PLACED_DEF) scripts/layout_picture.tcl
-	PLACED_DEF=$(PLACED_DEF) PICTURE=$@ $(picture_tcl) scripts/layout_picture.tcl
+doc/gtu_placed.png: $(PLACED_DEF) $(LAYOUT_RESULTS)/2_floorplan.def scripts/picture_placed.tcl scripts/picture_read.tcl
+	DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(LAYOUT_RESULTS)/2_floorplan.def PICTURE=$@ \
+	  $(picture_tcl) scripts/picture_placed.tcl
 
-doc/gtu_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
-	PLACED_DEF=$(FINAL_DEF) PICTURE=$@ $(picture_tcl) scripts/layout_picture.tcl
+doc/gtu_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl scripts/picture_read.tcl
+	DEF=$(FINAL_DEF) PICTURE=$@ $(picture_tcl) scripts/layout_picture.tcl
+
+# An ECO's cells and nets on its routed layout, from the list that the ECO stage writes
+ECO_OBJECTS ?= build/eco/eco_objects.txt
+ECO_DEF ?= build/eco/gtu_final.def
+ECO_PICTURE ?= doc/gtu_eco.png
+ECO_ZOOM_PICTURE ?= $(ECO_PICTURE:.png=_zoom.png)
+
+picture-eco: $(ECO_PICTURE) $(ECO_ZOOM_PICTURE)
+
+$(ECO_PICTURE) $(ECO_ZOOM_PICTURE) &: $(ECO_DEF) $(ECO_OBJECTS) scripts/picture_eco.tcl scripts/picture_read.tcl
+	DEF=$(ECO_DEF) ECO_OBJECTS=$(ECO_OBJECTS) PICTURE=$(ECO_PICTURE) ZOOM_PICTURE=$(ECO_ZOOM_PICTURE) \
+	  $(picture_tcl) scripts/picture_eco.tcl
 
 # Hand-off views for chip integration, from the routed block
 HANDOFF_MODES = func shift

@@ -1,14 +1,8 @@
-# Picture of the placed layout from its DEF
+# Picture of a layout from its DEF
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $::env(PLACED_DEF)
+source [file join [file dirname [info script]] picture_read.tcl]
 
-# Cells, SRAMs, pins and the reserved M7 bands, without the power grid
+# Cells, SRAMs, pins and the wires, without the power grid
 save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
