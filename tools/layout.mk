@@ -3,7 +3,8 @@
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 FLOW_DIR ?= build/flow
 NUM_CORES ?= 4
-LAYOUT_NETLIST_IN ?= $(SYNTH_DIR)/gtu.v
+# The layout is release 1.0's, from its own netlist; release 1.1 is an ECO on it
+LAYOUT_NETLIST_IN ?= $(BASE_SYNTH_DIR)/gtu.v
 LAYOUT_SDC ?= constraints/gtu_func.sdc
 LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/gtu/base
 LAYOUT_LOGS = $(FLOW_DIR)/logs/asap7/gtu/base
@@ -78,6 +79,29 @@ $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.stamp $(filter flow/final%,$(LATE_SCR
 	touch $@
 
 $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.v: $(FLOW_DIR)/final.stamp
+
+# Metal-only ECO on the routed base layout, then the stock final report and GDS
+# on the patched database, in a work folder of its own
+ECO_DIR ?= build/eco
+ECO_PATCH ?= flow/eco_trigger_count.txt
+ECO_RESULTS = $(ECO_DIR)/results/asap7/gtu/base
+ECO_LOGS = $(ECO_DIR)/logs/asap7/gtu/base
+eco_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_DIR)) \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(LATE_DONT_USE_CELLS)'
+
+$(ECO_DIR)/eco.stamp: $(FLOW_DIR)/final.stamp flow/eco.tcl $(ECO_PATCH) $(filter flow/final%,$(LATE_SCRIPTS))
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	ECO_START_ODB=$(abspath $(LAYOUT_RESULTS)/6_final.odb) ECO_PATCH=$(ECO_PATCH) ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || \
+	  (tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1)
+	cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	cp $(ECO_RESULTS)/eco_objects.txt $(ECO_DIR)/
+	$(eco_flow) do-6_report
+	$(eco_flow) do-gds
+	touch $@
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_DIR)/eco_objects.txt: $(ECO_DIR)/eco.stamp
 
 # OpenROAD's Tcl from laypnr, for scripts that read the flow's databases
 layout_tcl = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)

@@ -7,9 +7,9 @@ OWN_THREADS ?= 4
 OWN_SEED ?= 1
 OWN_RESULTS = $(FLOW_DIR)/results/asap7/gtu/base
 
-# Inputs: the final layout once it exists, else the placed one
-OWN_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/gtu_final.def $(OWN_RESULTS)/6_final.def) $(FLOW_DIR)/gtu_placed.def)
-OWN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/gtu_final.v $(OWN_RESULTS)/6_final.v) $(FLOW_DIR)/gtu_placed.v)
+# Inputs: the final layout, after the ECO; floorplan and chains are the base layout's
+OWN_DEF ?= $(FINAL_DEF)
+OWN_NETLIST ?= $(FINAL_NETLIST)
 OWN_FLOORPLAN_DEF ?= $(OWN_RESULTS)/2_floorplan.def
 OWN_CHAINS ?= $(OWN_RESULTS)/scan_chains.txt
 OWN_ABSTRACT ?= $(HANDOFF_DIR)/gtu.lef

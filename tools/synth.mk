@@ -20,17 +20,31 @@ SYNTH_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
 	$(ASAP7_LEF)/fakeregfile_128x64.lef
 
-.PHONY: synth synth-report
+# Release 1.0's RTL differs in the counter block alone; its netlist is the
+# start of the base layout that the 1.1 ECO patches
+BASE_SYNTH_FILES = $(patsubst rtl/gtu_counters.sv,base/gtu_counters.sv,$(SYNTH_FILES))
+
+.PHONY: synth synth-base synth-report
 
 synth: $(SYNTH_DIR)/gtu.v
 
+synth-base: $(BASE_SYNTH_DIR)/gtu.v
+
+# $(1) is the output folder, $(2) the RTL files
+define synth_run
+mkdir -p $(1)
+SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" gatesyn tools/synth.tcl $(1) $(SYNTH_SDC) $(2) \
+	> $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+python3 scripts/unit_counts.py $(1)/gtu.v $(ASAP7_LEF) u_control > $(1)/units.txt
+python3 scripts/worst_by_unit.py $(1)/endpoints.txt > $(1)/worst_by_unit.txt
+grep -h "FLOW-040\|FLOW-042" $(1)/synth.log || true
+endef
+
 $(SYNTH_DIR)/gtu.v: $(SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk design.json
-	mkdir -p $(SYNTH_DIR)
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_FILES) \
-		> $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
-	python3 scripts/unit_counts.py $@ $(ASAP7_LEF) u_control > $(SYNTH_DIR)/units.txt
-	python3 scripts/worst_by_unit.py $(SYNTH_DIR)/endpoints.txt > $(SYNTH_DIR)/worst_by_unit.txt
-	grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/synth.log || true
+	$(call synth_run,$(SYNTH_DIR),$(SYNTH_FILES))
+
+$(BASE_SYNTH_DIR)/gtu.v: $(BASE_SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk design.json
+	$(call synth_run,$(BASE_SYNTH_DIR),$(BASE_SYNTH_FILES))
 
 synth-report: $(SYNTH_DIR)/gtu.v
 	cat $(SYNTH_DIR)/units.txt $(SYNTH_DIR)/results.txt
