@@ -22,8 +22,8 @@ gds = "$flow/gtu_final.gds"
 [frozen]
 start = "$base/gtu_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M7", "V7", "M8", "V8", "M9"]
-reason = "the ECO only rewires spare cells of groups 3_0 and 4_0: its masks are M1 to M6 and V1 to V5, where the touched nets are routed again (M1 for the ways into cell pins); M7 keeps the chip's bands, and M8 and M9 the grid"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the ECO rewires spare cells of groups 3_0 and 4_0 and routes the touched nets again on M2 to M6, so its masks are M1 to M6 and V1 to V5 (M1 only under the new vias into cell pins); M7 keeps the chip's bands and M8 and M9 the grid"
 
 [[mode]]
 name = "func"
