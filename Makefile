@@ -101,8 +101,9 @@ $(FINAL_NETLIST): $(ECO_DIR)/eco.stamp
 # the project's own checks where their fragment is present. MAKE_COMMAND in
 # place of MAKE keeps make -n from running the sign-off.
 SIGNOFF_ARGS ?= --record
-# the own M7 check reads the hand-off abstract, so the views come first
-signoff: final handoff
+# the 1.1 netlist is the reference of the equivalence check, and the own M7 check
+# reads the hand-off abstract, so both come first
+signoff: synth final handoff
 	status=0; \
 	$(MAKE_COMMAND) --no-print-directory base-check || status=1; \
 	signoff run signoff/gtu.toml -D synth_dir=$(SYNTH_DIR) -D base=$(FLOW_DIR) -D flow=$(ECO_DIR) $(SIGNOFF_ARGS) || status=1; \
