@@ -130,7 +130,7 @@ Address      Name                Kind Description
 0x20C        WATERMARK_HI        ro   [7:0] ``G`` bits [39:32]
 0x210        SEQUENCER           ro   [2:0] state, [8] run on
 0x214        RUNNING_COUNT       ro   running count
-0x218        TRIGGER_COUNT       ro   fires since run start
+0x218        TRIGGER_COUNT       ro   fires since run start, held at 0xFFFFFFFF
 0x21C        PROGRAM_CYCLE_LO    ro   ``D`` of the last commit, bits [31:0]
 0x220        PROGRAM_CYCLE_HI    ro   [7:0] ``D`` bits [39:32]
 0x240+4s     HIT_COUNT[s]        ro   design cycles in which state s was current and hit
@@ -140,11 +140,18 @@ Address      Name                Kind Description
 ============ =================== ==== ============================================
 
 Unused bits read as 0 and are ignored on writes. Registers 0x000 to 0x1FC
-reset to 0 with ``fabric_rst_n``. The counters are 32 bits, wrap, and are
-cleared by ``core_rst_n`` and by run start. ``PROGRAM_CYCLE`` reads 0 after
+reset to 0 with ``fabric_rst_n``. The counters are 32 bits and are cleared
+by ``core_rst_n`` and by run start. ``PROGRAM_CYCLE`` reads 0 after
 ``core_rst_n``. Each word of 0x200 to 0x3FC is captured on its own, so the
 two halves of ``R``, ``G`` or ``PROGRAM_CYCLE`` can come from different
 clocks while a run is on.
+
+From release 1.1, ``TRIGGER_COUNT`` saturates: once it reads 0xFFFFFFFF it
+holds that value through further fires until ``core_rst_n`` or the next run
+start clears it. Every other counter wraps to 0. In release 1.0
+``TRIGGER_COUNT`` wrapped as well, as specified then. The change was asked
+for by users and corrects no fault of release 1.0, as the specification's
+section Sequencer explains.
 
 Responses
 ~~~~~~~~~

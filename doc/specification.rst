@@ -247,6 +247,14 @@ values. The hits of all 8 states are computed a clock ahead, so the state
 loop is an 8:1 select, a zero test and the next-state select, within one
 clock.
 
+Each fire adds one to the trigger count (``TRIGGER_COUNT``), which run start
+and core reset clear. From release 1.1 the trigger count saturates: at
+0xFFFFFFFF it holds through further fires until the next clear. In release
+1.0 it wrapped to 0, as specified then. Users asked for the change because a
+run monitor read the 0 after exactly 2^32 fires as a run that never fired,
+and it corrects no fault of release 1.0. Every other counter (hits, late
+events, parity errors and malformed words) still wraps.
+
 Program commits during a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -150,3 +150,105 @@ Not checked
   specification gives no reset length for test mode.
 * ``enable_without_ramp`` is caught by the RTL assertion in the ``enable``
   run, which stops the run before the bench's own check on the ready delay.
+
+Trigger count saturation
+------------------------
+
+From release 1.1 ``TRIGGER_COUNT`` holds at 0xFFFFFFFF, where release 1.0
+let it wrap (the specification's section Sequencer). The model counts the
+same way, and the bench run ``test=saturate`` checks the register over AHB.
+No run can reach 2^32 fires, so the run sets the count's registers a few
+fires short of all ones and sets the model's count to match.
+
+The sign-off bench may not reach inside the design and may have at most
+twelve runs, which it already has. With the run added to the bench's list,
+the design check failed on both (``bench/runs: 13 runs (at most 12)`` and
+``bench/inside: 12 places where the bench reaches inside the design``). An
+extra bench of the sign-off configuration was tried as well. Coverage took
+it, but the mutant check builds each bench against a flattened netlist that
+has no ``dut.u_control``, and stopped with ``the bench does not build``.
+The deposit therefore stands in the bench only under the define
+``STATE_DEPOSIT``, which no sign-off bench sets. The sign-off runs
+``test=saturate`` through the command of the fault ``trigger_count_wraps``
+(Verilator, on a clean copy and on the faulty one), and the simulator runs it
+with the same define.
+
+The bench forces ``lower``, ``upper`` and ``full`` of
+``u_control.u_counters.g_count[56]`` for one clock from a falling edge, with
+no fire in flight, and then releases them. ``full`` is set exactly when the
+lower half is all ones, as the counter keeps it. The count's clock gate
+stays closed until the next fire, so the released value holds, and the run
+reads it back 100 clocks later. In Verilator 5.046 a plain hierarchical
+assignment held as well, but the simulator flagged it as a second writer of
+an ``always_ff`` variable, which the language forbids, so the bench uses
+force. The simulator also flagged a force whose right side is an automatic
+variable, so the forced values pass through two module variables. Neither
+simulator warns about the deposit as it stands.
+
+The run checks, in order:
+
+* 16 fires from run start, read as 16,
+* 0x1234FFFC set, and 8 fires later 0x12350004, the carry into the upper half,
+* 0xFFFFFFFA set with ``HIT_COUNT[0]`` at 0xFFFFFFFD, and each of the next 5
+  fires read up to 0xFFFFFFFF,
+* three rounds of 1 to 40 further fires, each read as 0xFFFFFFFF while
+  ``HIT_COUNT[0]`` wraps past 0, then traffic, every status register, and a
+  read after the run stops,
+* every counter at 0 after the next run start, and 3 after three fires,
+* 0xFFFFFFFF set, held through 10 fires, and cleared by a core reset.
+
+The fault and four changes of the saturation logic, each made by hand in a
+copy of the RTL and run in Verilator, were all caught:
+
+===================================== ===================================================
+Change                                First failure of ``test=saturate``
+===================================== ===================================================
+``trigger_count_wraps`` (the fault)   TRIGGER_COUNT after its saturation reads 00000015,
+                                      expected ffffffff
+saturated when ``full`` alone         TRIGGER_COUNT 8 fires after 1234FFFC reads
+                                      1234ffff, expected 12350004
+saturated when ``&upper`` alone       TRIGGER_COUNT 1 fires after FFFFFFFA reads
+                                      fffffffa, expected fffffffb
+every hit count saturates too         HIT_COUNT[0] past its wrap reads ffffffff,
+                                      expected 00000018
+saturated count not cleared           TRIGGER_COUNT reads ffffffff, expected 00000000
+                                      after the next run start
+===================================== ===================================================
+
+The ``full`` alone change also fails the sign-off bench's ``ahb`` run, which
+counts 65,536 real fires (``TRIGGER_COUNT (00000218) reads 0000ffff,
+expected 00010000``). The others need the deposit.
+
+Run ``gtu-bench/signoff`` (``--only lock,design,bench,coverage,mutants -j
+8`` on the committed bench) passed every check, with the same survivors as
+``signoff_verif``. Its draw holds three mutants of the counters, none of them
+in the saturation logic, and all three were caught. Run
+``gtu-bench/signoff_faults``, a copy of the project whose configuration also
+lists ``trigger_count_wraps``, passed 7 of 7 faults in 183 s, the new one
+with ``the command exited with 1 and printed 'TRIGGER_COUNT after its
+saturation'``. In the simulator every run of the bench's list, with the
+random starts, passed, and ``test=saturate`` passed at seeds 1 and 2 and
+failed with the fault.
+
+================================ ============== ==================
+Figure                           signoff_verif  gtu-bench/signoff
+================================ ============== ==================
+mutants caught, whole draw       28 of 30       28 of 30
+mutants caught, control logic    20 of 20       20 of 20
+line coverage                    99.3 %         99.3 %
+branch coverage                  98.2 %         98.2 %
+bench runs                       12             12
+================================ ============== ==================
+
+Not checked:
+
+* The 2^32 fires themselves, and the count through every value. The run
+  counts from set values across 0x1234FFFC to 0x12350004 and 0xFFFFFFFA to
+  0xFFFFFFFF only, and the sign-off bench counts real fires up to 65,536, so
+  the upper half never reaches all ones by counting, and ``full`` is written
+  by the bench at each set value rather than earned.
+* The mutant check cannot run ``test=saturate``, so a drawn mutant that
+  makes the trigger count wrap (``saturated`` stuck at 0, or ``full``
+  ignored) would survive there. The present draw has none.
+* Gate-level simulation runs only the bench's list, so the netlists'
+  saturation rests on equivalence with the RTL.
