@@ -138,3 +138,11 @@ fails = "bench:run/test=restart"
 name = "release_waits_on_any_loser"
 patch = "tests/faults/release_waits_on_any_loser.patch"
 fails = "bench:run/test=conflict"
+
+# the trigger count's saturation from release 1.1: the saturate run sets the count by a state
+# deposit, which the sign-off bench may not do, so the fault runs it on its own
+[[fault]]
+name = "trigger_count_wraps"
+patch = "tests/faults/trigger_count_wraps.patch"
+command = "mkdir -p build/saturate && verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -DSTATE_DEPOSIT --top-module gtu_tb --Mdir build/saturate -f tb/gtu_tb.f && build/saturate/Vgtu_tb +test=saturate +period_ns=1"
+says = "TRIGGER_COUNT after its saturation"
