@@ -36,6 +36,10 @@ for plusargs in "${runs[@]}"; do
     run "$name" $plusargs
 done
 
+# the trigger count's saturation, which sets the count by a state deposit and so
+# stays out of the sign-off list
+run test=saturate -D STATE_DEPOSIT +test=saturate
+
 # resets and run restart from a random start state of the design and its memories
 for plusargs in "+test=reset_core" "+test=reset_fabric" "+test=reset_both" "+test=restart"; do
     name=$(echo "$plusargs" | tr -d '+')-random-state
