@@ -80,7 +80,7 @@ foreach connection $patch {
     lappend created $net_name
   }
   reconnect $inst $iterm $net
-  dict set touched $net_name 1
+  dict set touched [$net getName] 1
 }
 
 # Wires of every touched net go, so that no old branch stays on a moved pin

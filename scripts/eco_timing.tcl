@@ -50,7 +50,7 @@ if { [llength $paths] == 0 } {
 }
 set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
 note [format "%-6s %-6s %-5s %-44s %9.1f" $mode $corner $check "into the clock-gate enable" $slack]
-sta::redirect_file_append_begin $::env(REPORT)
+sta::redirect_file_begin [file rootname $::env(REPORT)]_path.txt
 report_checks -path_delay $min_max -to $enable -fields {capacitance slew fanout} -digits 1
 sta::redirect_file_end
 
