@@ -280,6 +280,27 @@ port-budget-fixed: $(FINAL_DEF) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DI
 	done; done | tee $(PORT_FIXED_DIR)/port_budget_fixed.txt; \
 	exit $$status
 
+# Worst slack of each interface in func, setup at SS and hold at FF: the hand-off's own timing
+# sessions log theirs, and OpenROAD reads the same on a sign-off run's parasitics
+# (BOUNDARY_SIGNOFF, that run's --out folder). A measurement for the integration notes.
+.PHONY: boundary-slack
+BOUNDARY_DIR ?= $(HANDOFF_DIR)/flow/boundary
+BOUNDARY_SIGNOFF ?= build/signoff/gtu
+boundary_run = CORNER=$(1) DEF=$(FINAL_DEF) SPEF=$(BOUNDARY_SIGNOFF)/parasitics/$(1).spef SDC=constraints/gtu_func.sdc \
+	timeout 1800 openroad -exit -no_init -threads 1 scripts/boundary_signoff.tcl > $(BOUNDARY_DIR)/signoff_$(1).log 2>&1
+boundary-slack: $(FINAL_DEF) $(HANDOFF_DIR)/gtu_func_SS.lib $(HANDOFF_DIR)/gtu_func_FF.lib
+	rm -rf $(BOUNDARY_DIR) && mkdir -p $(BOUNDARY_DIR)
+	status=0; pids=""; for corner in SS FF; do \
+	  ( $(call boundary_run,$$corner) ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in SS FF; do \
+	  grep -h "^boundary " $(HANDOFF_LOGS)/timing_func_$$corner.log | sed "s/^boundary/handoff $$corner/"; \
+	  grep -h "^boundary " $(BOUNDARY_DIR)/signoff_$$corner.log | sed "s/^boundary/signoff $$corner/"; \
+	done > $(BOUNDARY_DIR)/boundary_slack.txt; \
+	cat $(BOUNDARY_DIR)/boundary_slack.txt; \
+	[ $$(grep -c . $(BOUNDARY_DIR)/boundary_slack.txt) -eq 20 ] || { echo "boundary table incomplete"; status=1; }; \
+	exit $$status
+
 # Committed copies of the small views, which sign-off compares with each
 # build. After a change to the layout or the constraints, run this target and
 # commit views/ with the change.

@@ -16,6 +16,9 @@ foreach library $libraries {
   read_liberty $library
 }
 
+# The router's own timer settings, from the make include in tools/
+eval $::env(HANDOFF_TIMER)
+
 # The SDC's loads are timed right only with the SPEF read after them.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
@@ -43,6 +46,11 @@ report_worst_slack -min
 dict for {clock pin} $references {
   puts [format "port budget reference %s %s early %.1f late %.1f" $clock [get_full_name $pin] \
     [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+# interface slack, for the integration notes
+if {$mode eq "func"} {
+  source [file join [file dirname [info script]] boundary_slack.tcl]
 }
 
 set model $::env(HANDOFF_LIB)
