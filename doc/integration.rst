@@ -412,6 +412,105 @@ Check on the views in ``release-1.0``       Result
 sign-off ``rebuilt`` on ``views/``          7 of 7 views equal the built ones
 =========================================== ===================================
 
+Timer correlation and boundary slack
+------------------------------------
+
+The timing models are written by the router's own timer, and sign-off times
+the block in OpenSTA. Run ``release-1.0`` built its views before the change
+described here, and its SS timing session read +19.3 ps of worst setup where
+sign-off read +55.3 ps on the same layout. Run ``timer-correlation`` compared
+the worst path of each timer stage by stage on that layout and found two
+causes, both settings of the hand-off, and both also in the models' arcs:
+
+* The router's timer takes the inputs of a gate that carry one signal as
+  switching together, while OpenSTA times each arc alone. The sorter's compare
+  chains are built from such gates (OA211, OA222, AO32). On the session's worst
+  path, ``u_sorter.stage_payload[2][14][11]`` to
+  ``u_sorter.stage_payload[3][15][7]``, each of them took 7 to 18 ps more
+  than in sign-off, 119 ps in all (+19.3 ps against +148.1 ps). The hand-off
+  session now times each arc alone, as set in ``tools/handoff.mk``.
+* The router's extraction gave 8.0% more capacitance than OpenROAD's with the
+  same rules file (202.7 pF against 187.6 pF over all nets), which took another
+  7.3 ps from the worst path. The hand-off now extracts in OpenROAD from the
+  DEF, with the platform's via resistances. Its three SPEF files equal
+  sign-off's own, apart from the date in the header.
+
+The derates agreed between the two timers, including the SRAM's 10% (its
+``rclk`` to ``rdata_out`` arc reads 218 ps x 1.10 = 239.8 ps in both). The
+propagated clock tree and the pessimism removal on the shared clock path also
+agreed: with the same parasitics, no stage of either worst path differed by
+more than 0.15 ps. Worst slack in ``func`` on the release layout (ps):
+
+====== ======= ================== ================== ==========
+Corner Check   Hand-off before    Hand-off after     Sign-off
+====== ======= ================== ================== ==========
+SS     setup   +19.3              +55.1              +55.3
+SS     hold    +9.5               +11.3              +12.0
+FF     setup   +225.6             +220.4             +240.7
+FF     hold    +12.2              +13.0              +12.9
+TT     setup   +175.4             +171.9             +197.4
+TT     hold    +12.3              +15.7              +15.9
+====== ======= ================== ================== ==========
+
+"Before" is the hand-off of ``release-1.0``, "after" the sessions of run
+``timer-correlation``, and the sign-off column is ``release-1.0``'s sign-off.
+Three differences remain, and none of them reaches the models:
+
+* The session reads the SDC without ``set_driving_cell``, as the models need
+  (see Timing models), so its inputs and clock ports have no driver. Input
+  paths then read 3 to 8 ps better at setup, and 1 to 11 ps worse at hold,
+  than with the drivers.
+* An output's delay counts from the reference register of the port budgets.
+  OpenSTA checks an output's setup against that register's late clock arrival
+  and its hold against the early one, with no pessimism removal. The router's
+  timer takes the early arrival for setup and the late one for hold, and
+  removes the pessimism of the clock path that the reference shares with the
+  launching flop. Its output slack is therefore tighter, by 33.5 ps at SS and
+  20.2 ps at FF on the trigger word. The worst FF and TT setup paths end at
+  ``trig_word[30]``, so the session's worst setup there is the lower figure.
+* The helper chooses its reference register on each timer's own clock
+  arrivals, and the two timers can choose different registers. On the worst
+  SS hold path (``scan_in[0]`` to ``g_link[7].u_ingress.port_word[60]``)
+  the session's choice reads 1.2 ps more than sign-off's, and the missing
+  input driver takes 1.9 ps off (+11.3 ps against +12.0 ps).
+
+The models carry clock-to-output and setup and hold arcs but no port delay,
+and both timers compute the arcs from the same parasitics and settings now.
+The hand-off's clock report reads the new SPEF too. At SS it gives 71.9 ps of
+skew and 338.6 ps of insertion over all ``core_clk`` sinks, with the SRAM pins
+27.7 ps ahead of the core flops, the figures of the own clock check on
+sign-off's parasitics (the excerpt under Clocks is from the old SPEF). The
+SPEF files have no entry for the eight AHB inputs that the block leaves
+unconnected (``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_htrans[0]``),
+since they have no wire, and a chip-level timer may list them as
+unannotated.
+
+The boundary slack of each interface in ``func`` (setup at SS, hold at FF)
+comes from ``make boundary-slack``. The hand-off figures are those that its
+SS and FF timing sessions log, and the sign-off figures come from OpenSTA on
+the SPEF of ``release-1.0``'s sign-off with ``gtu_func.sdc``. That OpenSTA
+session read the same worst slack as sign-off (+55.3 ps and +12.0 ps at SS,
++240.7 ps and +12.9 ps at FF), and sign-off's own per-endpoint slacks give
+the same figures for every interface to 0.1 ps. Figures of run
+``timer-correlation`` on the release layout (ps):
+
+============= ============= ============= ============ ============
+Interface     SS setup,     SS setup,     FF hold,     FF hold,
+              hand-off      sign-off      hand-off     sign-off
+============= ============= ============= ============ ============
+link inputs   98.2          90.7          20.4         21.9
+link outputs  139.6         143.2         43.9         64.1
+trigger word  84.7          118.2         61.8         82.0
+AHB inputs    424.1         415.4         22.2         23.6
+AHB outputs   502.2         489.8         39.8         53.1
+============= ============= ============= ============ ============
+
+With the driving cells put back, the session's input figures come to within
+1.3 ps of sign-off's (link inputs 92.0 ps at SS, 21.4 ps at FF). The AHB
+output setup moves as well (to 490.4 ps), since its worst path starts at the
+``fabric_rst_n`` input. The output figures keep the reference register
+difference above. Sign-off's column is the one that was signed off.
+
 Open points
 -----------
 
