@@ -109,6 +109,7 @@ signoff: synth final handoff
 	signoff run signoff/gtu.toml -D synth_dir=$(SYNTH_DIR) -D base=$(FLOW_DIR) -D flow=$(ECO_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE_COMMAND) --no-print-directory -q own-checks > /dev/null 2>&1; \
 	if [ $$? -ne 2 ]; then $(MAKE_COMMAND) --no-print-directory own-checks || status=1; fi; \
+	$(MAKE_COMMAND) --no-print-directory eco-record || status=1; \
 	exit $$status
 
 # unconstrained endpoints, unmatched constraints, illegal macros, open supplies
