@@ -135,7 +135,7 @@ verdict netlist_ports [expr { $ports eq $lef_pins }] "[llength $ports] ports in 
 
 set ::clock_tree_built 1
 read_sdc $views/gtu_func.sdc
-# Drivers with no load (spare full-adder carries, unused tie cells) have no wire
+# Drivers with no load (spare full-adder carries, unused tie cells, unread input ports) have no wire
 # and so no parasitics. Only drivers of a loaded net count as unannotated.
 foreach corner {SS FF} {
   read_spef $views/gtu_$corner.spef
@@ -150,11 +150,16 @@ foreach corner {SS FF} {
       continue
     }
     set pin [get_pins -quiet $name]
+    set port [get_ports -quiet $name]
     set loads 1
     if { [llength $pin] == 1 } {
       set net [get_nets -of_objects $pin]
       set loads [expr { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
         + [llength [get_ports -quiet -of_objects $net]] }]
+    } elseif { [llength $port] == 1 && [get_property $port direction] eq "input" } {
+      # an input port that drives nothing (an unread AHB input) has no wire either
+      set net [get_nets -quiet $name]
+      set loads [expr { [llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0 }]
     }
     if { $loads } {
       lappend loaded $name
