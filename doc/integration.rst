@@ -385,6 +385,45 @@ by nothing and sit on no scan chain, so a chip-level timing run lists their
 section Spare cells, gives the group content, the naming and how an ECO uses
 them.
 
+Release 1.1: metal-only ECO
+---------------------------
+
+Release 1.1 changes one behaviour. ``TRIGGER_COUNT`` (0x218) saturates at
+0xFFFFFFFF and holds there until reset or the next run start, where release
+1.0 wrapped to 0 after 2\ :sup:`32` fires (Kniphofia-GTU interface, section
+Registers). The change is made in metal only on release 1.0's layout: 18
+spare cells of groups 3_0 and 4_0 are wired into the trigger count's
+clock-gate enable, and 40 nets are routed again. No cell was added, removed,
+moved or resized, and the base layers, the clock tree, the ports and the pins
+are release 1.0's (sign-off ``frozen``). The run record "Release 1.1 ECO"
+lists each spare cell, net and layer.
+
+The ECO's masks are M1 to M6 and the vias V1 to V5. M1 changed only under
+the 90 new or moved vias into cell pins. V6, M7 (with the chip's reserved
+bands), V7, M8, V8 and M9 (the power mesh) are unchanged.
+
+After the ECO, group 3_0 keeps 39 of its 55 logic cells (no NOR2x1, 4 of 8
+NAND2x1, 1 of 4 OR2x2, 7 of 8 INVx2, and all the rest), group 4_0 keeps 53
+(1 of 2 OAI22x1, 3 of 4 OR2x2), and the other 26 groups keep all 55. The
+tie cells and the spare flop of every group are unused.
+
+What the chip must read again for release 1.1:
+
+=================================== =============================================
+View                                Release 1.1
+=================================== =============================================
+``gtu.gds``                         new: M1 to M6 and V1 to V5 changed
+``gtu.v``                           new: the spare cells' connections
+``gtu_<corner>.spef``               new: 40 nets changed, and now extracted as
+                                    sign-off extracts (see Timer correlation)
+``gtu_<mode>_<corner>.lib``         new: rebuilt on the ECO layout and with the
+                                    timer settings below
+``gtu_clock_report.txt``            new: on the new SPEF
+``gtu.lef``                         unchanged, byte for byte release 1.0's
+``gtu_func.sdc``, ``gtu_shift.sdc`` unchanged
+``gtu_scan_chains.txt``             unchanged
+=================================== =============================================
+
 Checks on the views
 -------------------
 
@@ -524,9 +563,10 @@ Open points
   were never checked (runs "Release 1.0").
 * The static drop leaves the chip 0.58% of the 2% on ``VDD``
   (``release-1.0``, see Power).
-* The timing models are written by the router's own timer, which reads the
-  block's worst setup path at SS as +19.3 ps where sign-off reads +55.3 ps
-  (timing session of the release layout). The models' arcs come from the
-  same timer.
+* The timing models are written by the router's own timer. Since release
+  1.1 it times gate arcs as sign-off does and reads sign-off's parasitics,
+  but its output slack stays tighter than sign-off's, since it measures an
+  output against its reference register differently (see Timer correlation
+  and boundary slack).
 * Every SRAM figure rests on a typical-only Liberty view and is an estimate.
 * The release latency with the shipped 8 lanes is 16 clocks, at its limit.
