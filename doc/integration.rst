@@ -10,17 +10,21 @@ block. The port behaviour is in the Kniphofia-GTU interface document, the
 constraints in Timing constraints, and the floorplan in Floorplan, power grid
 and scan.
 
-The views described here are those of Release 1.0 (README, section Release
-1.0). Run ``release-1.0`` built them from nothing on a clean checkout of the
-release commit, and its whole sign-off passed with the release bars, with
-55.3 ps of setup slack at SS and 12.0 ps of hold slack. Every figure below
-comes from that run unless it names another.
+The views described here are those of Release 1.1 (README, section Release
+1.1), a metal-only ECO on release 1.0's layout that makes ``TRIGGER_COUNT``
+saturate (see Release 1.1: metal-only ECO). Run ``release-1.1`` built them
+from nothing on a clean checkout of the release commit, and its whole
+sign-off passed with the release bars, with 55.3 ps of setup slack at SS and
+12.0 ps of hold slack. Every figure below comes from that run unless it names
+another.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
-layout of the flow folder (``FLOW_DIR``, ``build/flow`` by default).
+layout of the ECO folder (``ECO_DIR``, ``build/eco`` by default), which holds
+release 1.0's layout from the flow folder (``build/flow``) with the 1.1 ECO
+applied.
 
 ============================ ==================================================
 File                         Content
@@ -247,36 +251,38 @@ delay to 350 ps. The timing models carry the tree as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of each clock pin.
 
 ``gtu_clock_report.txt`` gives the arrival at every sink group, at SS and
-FF in both modes, from the routed netlist and the hand-off's own SPEF. An
+FF in both modes, from the routed netlist and the hand-off's SPEF. An
 arrival is the latest rising clock arrival at the pin from the clock port,
 with the mode's derates. Insertion is a group's latest and mean arrival, skew
 the latest minus the earliest, and the offset a group's mean minus the core
 flops' mean. The port group holds every ``core_clk`` register with a path
 from or to a ``link*`` or ``trig_*`` port, and ``ahb_port`` the
 ``fabric_clk`` registers on the AHB ports. This excerpt is from the hand-off
-of run ``release-1.0`` (ps). The ``shift`` rows equal the ``func`` ones,
+of run ``release-1.1`` (ps). The ``shift`` rows equal the ``func`` ones,
 since both modes share the tree:
 
 ====== ============ ====== ======== ======= ======= ====== ======
 Corner Group        Sinks  Earliest Latest  Mean    Skew   Offset
 ====== ============ ====== ======== ======= ======= ====== ======
-SS     SRAM pins    32     263.6    274.2   268.4   10.6   -26.4
-SS     port         1,105  276.6    313.8   285.8   37.3   -8.9
-SS     core flops   15,220 271.7    332.6   294.8   60.9
-SS     all core_clk 16,357 263.6    332.6   294.1   69.1
-SS     fabric_clk   1,423  252.3    287.0   274.3   34.6
-FF     SRAM pins    32     158.9    175.7   167.8   16.9   -27.1
-FF     port         1,105  176.2    210.0   189.1   33.8   -5.8
-FF     core flops   15,220 168.7    230.1   194.9   61.5
-FF     all core_clk 16,357 158.9    230.1   194.5   71.3
-FF     fabric_clk   1,423  163.8    183.9   175.4   20.1
+SS     SRAM pins    32     266.7    276.5   271.0   9.8    -27.7
+SS     port         1,105  278.7    321.5   288.5   42.8   -10.2
+SS     core flops   15,220 273.9    338.6   298.7   64.7
+SS     all core_clk 16,357 266.7    338.6   298.0   71.9
+SS     fabric_clk   1,423  257.9    292.3   279.3   34.4
+FF     SRAM pins    32     161.9    178.5   170.7   16.6   -28.6
+FF     port         1,105  178.9    217.1   192.5   38.2   -6.8
+FF     core flops   15,220 171.4    236.2   199.3   64.8
+FF     all core_clk 16,357 161.9    236.2   198.8   74.3
+FF     fabric_clk   1,423  169.0    189.0   180.3   20.0
 ====== ============ ====== ======== ======= ======= ====== ======
 
-The SRAM pins lie 26.4 ps (SS) and 27.1 ps (FF) before the core flops, a
+The SRAM pins lie 27.7 ps (SS) and 28.6 ps (FF) before the core flops, a
 little short of the planned 30 ps. The skew over all ``core_clk`` sinks is
 within the specification's 80 ps at both corners, and the insertion delay
-within its 350 ps at SS. The own clock check of the sign-off run reads the
-same layout with sign-off's parasitics, see the README.
+within its 350 ps at SS. Since release 1.1 the hand-off's SPEF is the one
+that sign-off extracts, so these are also the own clock check's figures
+(README). Release 1.0's hand-off report, on the router's extraction, read
+69.1 ps of skew and 332.6 ps of insertion at SS.
 
 M7 reservation
 --------------
@@ -518,8 +524,8 @@ and both timers compute the arcs from the same parasitics and settings now.
 The hand-off's clock report reads the new SPEF too. At SS it gives 71.9 ps of
 skew and 338.6 ps of insertion over all ``core_clk`` sinks, with the SRAM pins
 27.7 ps ahead of the core flops, the figures of the own clock check on
-sign-off's parasitics (the excerpt under Clocks is from the old SPEF). The
-SPEF files have no entry for the eight AHB inputs that the block leaves
+sign-off's parasitics (the excerpt under Clocks, on the 1.1 layout, reads
+the same). The SPEF files have no entry for the eight AHB inputs that the block leaves
 unconnected (``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_htrans[0]``),
 since they have no wire, and a chip-level timer may list them as
 unannotated.
