@@ -326,6 +326,13 @@ it. Like every SDFH, it has only an inverted output. No spare flop has an
 asynchronous clear, so a register that needs one takes a synchronous clear
 from a spare NOR2 or AND2 in front of ``D``.
 
+Release 1.1 made the first such ECO. ``flow/eco_trigger_count.txt`` lists
+each connection as cell, pin and net, and ``flow/eco.tcl`` applies the list to
+the routed database and routes the touched nets again on M2 to M6 (run
+record "Release 1.1 ECO"). It took 15 cells of group 3_0 and 3 of group 4_0.
+The used cells keep their ``spare_`` names, so the hold-buffer and SLVT
+checks still leave them out of their bases, 18 of about 110,700 logic cells.
+
 Checks
 ------
 
