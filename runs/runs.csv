@@ -51,3 +51,5 @@ layout-int7,LANES 8 with 20 scan ports and spare cells,gds,55.3,0,12.0,107,0,,,c
 layout-int8,LANES 8 with 20 scan ports and spare cells,gds,,,,107,0,,,clock_slew.rst,the routed-repair hook moved to tools/; gtu_final.def bit-identical to layout-int7
 signoff-closure,LANES 8 with 20 scan ports and spare cells,signoff,55.3,0,12.0,107,0,16068,,release_1_0.rst,make signoff on a clean checkout of 5d7978c (layout as layout-int7); SIGNOFF PASS and every own check; recorded runs/signoff.csv
 release-1.0,LANES 8 with 20 scan ports and spare cells,signoff,55.3,0,12.0,107,0,16068,,release_1_0.rst,make signoff SIGNOFF_ARGS=--release on a clean checkout of 16157a8; SIGNOFF PASS with nothing open; every own check; handoff-check passed and handoff-check-bad failed as it must
+timer-correlation,LANES 8 with 20 scan ports and spare cells,handoff,55.1,0,11.3,,,,,timer_correlation.rst,hand-off timing sessions on the release-1.0 layout with each gate arc timed alone and OpenROAD's extraction; SS setup and hold of the session against sign-off's +55.3 and +12.0
+eco-1.1,LANES 8 with 20 scan ports and spare cells; 1.1 ECO,eco,,,,,,,,eco_1_1.rst,"make base eco eco-record at 8 threads on db8f791: base netlist equal to release 1.0's, 18 spare cells, 40 nets routed again on M2 to M6, +320.3 um; sign-off frozen, equiv, rtl, structure, slack and electrical passed"
