@@ -142,8 +142,48 @@ release 1.0's DEF in place of the ECO's, and failed as they must: 56 patch
 connections missing, and no ECO net on the clock gate's enable.
 ``make base-check-bad`` holds the 1.1 netlist to 1.0's checksum and fails.
 
-The hand-off clock report of the ECO layout on the router's extraction equals
-release 1.0's but for the latest port register at SS, 313.9 ps against 313.8
-ps (and the ``sram+port`` mean, 285.4 against 285.3 ps). The ECO's wires are
-the only change to the layout; the 0.1 ps was not traced to a net. The
-abstract ``gtu.lef`` is byte for byte release 1.0's.
+The clock tree and its wires are release 1.0's. On the router's extraction,
+the ECO layout's clock report equalled release 1.0's but for the latest port
+register at SS, 313.9 ps against 313.8 ps (and the ``sram+port`` mean, 285.4
+against 285.3 ps); the 0.1 ps was not traced to a net. Since the hand-off
+reads sign-off's extraction, its report on the ECO layout gives the own clock
+check's figures of release 1.0 for every group (71.9 ps of skew and 338.6 ps
+of insertion at SS, the SRAM pins 27.7 ps and 28.6 ps ahead). The abstract
+``gtu.lef`` is byte for byte release 1.0's, and the rebuilt timing models
+came out byte for byte the same at four and at eight threads.
+
+``make own-checks-selftest`` on the ECO build, with sign-off's parasitics of
+the ECO layout (run ``own-selftest-1.1``, 14 minutes), made every bad input
+miss as it must, the twelve of release 1.0 (runs "Release 1.0", section After
+the release).
+
+DRC of the changed windows
+--------------------------
+
+Sign-off's DRC on this kit runs the deck on 76 of the die's 378 windows,
+drawn by the run's seed. The rerouted wires touch 12 windows
+(``scripts/drc_eco_windows.py``). The draws of release 1.0's seeds 1 to 15
+were placed on the grid, and seeds 1, 2, 5 and 10 together hold all 12. The
+DRC check alone ran on the ECO build with seeds 2, 5 and 10 (``--only drc
+--seed N -j 2``, 25 minutes each, side by side); each drew the same 76
+windows as on release 1.0's layout and passed with 0 violations. Those three
+draws hold 8 of the 12 windows, and the script failed on them alone, as it
+must::
+
+    windows touched by the ECO: 12: 13_1 13_2 14_1 14_2 15_1 15_2 16_2 17_1 17_2 18_1 19_0 19_1
+    touched windows checked: 8 of 12
+    never checked: 13_1 14_2 15_2 17_1
+
+The other four are in the draw of seed 1, which every whole sign-off run
+makes. With the DRC folder of the whole sign-off ``signoff-1.1`` (seed 1,
+passed with 0 violations), all 12 were checked::
+
+    /var/cache/gtu-rec/signoff/gtu/drc: 76 windows, 4 touched: 13_1 14_2 15_2 17_1
+    /var/cache/gtu-eco/drc/seed2/drc: 76 windows, 4 touched: 13_2 17_2 18_1 19_1
+    /var/cache/gtu-eco/drc/seed5/drc: 76 windows, 3 touched: 14_1 16_2 19_1
+    /var/cache/gtu-eco/drc/seed10/drc: 76 windows, 2 touched: 15_1 19_0
+    touched windows checked: 12 of 12
+
+The windows that release 1.0's fifteen draws left unchecked (43) were not
+drawn again on the 1.1 layout. None of them holds a wire that the ECO
+changed.

@@ -6,11 +6,11 @@ gtu,core_area_um2,35006
 gtu,die_area_um2,35869.1
 gtu,excepted_endpoints,38040
 gtu,exceptions,18
-gtu,hold_slack_ns,0.011995
+gtu,hold_slack_ns,0.011987
 gtu,max_delays_ns,13
 gtu,period_ns,1
-gtu,power_mw,69.3609
+gtu,power_mw,69.3617
 gtu,setup_slack_ns,0.055293
-gtu,synth_cells,87451
+gtu,synth_cells,88376
 gtu,timed_endpoints,75788
-gtu,wire_length_um,1.0436e+06
+gtu,wire_length_um,1.04392e+06
