@@ -1,5 +1,5 @@
-Release 1.1 ECO: the trigger count saturates
-============================================
+Release 1.1 ECO
+===============
 
 From release 1.1 the trigger count (``TRIGGER_COUNT``) holds at all ones
 instead of wrapping. The RTL change is in the counter block alone: the
