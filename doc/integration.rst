@@ -536,22 +536,26 @@ SS and FF timing sessions log, and the sign-off figures come from OpenSTA on
 the SPEF of ``release-1.0``'s sign-off with ``gtu_func.sdc``. That OpenSTA
 session read the same worst slack as sign-off (+55.3 ps and +12.0 ps at SS,
 +240.7 ps and +12.9 ps at FF), and sign-off's own per-endpoint slacks give
-the same figures for every interface to 0.1 ps. Figures of run
-``timer-correlation`` on the release layout (ps):
+the same figures for every interface to 0.1 ps. On the release 1.1 layout,
+``make boundary-slack`` on the build of ``signoff-1.1`` gave (ps):
 
 ============= ============= ============= ============ ============
 Interface     SS setup,     SS setup,     FF hold,     FF hold,
               hand-off      sign-off      hand-off     sign-off
 ============= ============= ============= ============ ============
-link inputs   98.2          90.7          20.4         21.9
-link outputs  139.6         143.2         43.9         64.1
-trigger word  84.7          118.2         61.8         82.0
+link inputs   98.2          90.8          20.8         21.9
+link outputs  139.6         143.2         44.3         64.1
+trigger word  86.0          119.5         62.2         82.0
 AHB inputs    424.1         415.4         22.2         23.6
 AHB outputs   502.2         489.8         39.8         53.1
 ============= ============= ============= ============ ============
 
-With the driving cells put back, the session's input figures come to within
-1.3 ps of sign-off's (link inputs 92.0 ps at SS, 21.4 ps at FF). The AHB
+Run ``timer-correlation`` read the same on release 1.0's layout within
+1.3 ps (trigger word setup 84.7 and 118.2 ps there, link inputs hold 20.4 ps
+in the hand-off).
+
+On release 1.0's layout, with the driving cells put back, the session's
+input figures came to within 1.3 ps of sign-off's (link inputs 92.0 ps at SS, 21.4 ps at FF). The AHB
 output setup moves as well (to 490.4 ps), since its worst path starts at the
 ``fabric_rst_n`` input. The output figures keep the reference register
 difference above. Sign-off's column is the one that was signed off.
