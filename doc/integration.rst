@@ -555,9 +555,9 @@ Run ``timer-correlation`` read the same on release 1.0's layout within
 in the hand-off).
 
 On release 1.0's layout, with the driving cells put back, the session's
-input figures came to within 1.3 ps of sign-off's (link inputs 92.0 ps at SS, 21.4 ps at FF). The AHB
-output setup moves as well (to 490.4 ps), since its worst path starts at the
-``fabric_rst_n`` input. The output figures keep the reference register
+input figures came to within 1.3 ps of sign-off's (link inputs 92.0 ps at
+SS, 21.4 ps at FF). The AHB output setup moved as well (to 490.4 ps), since
+its worst path starts at the ``fabric_rst_n`` input. The output figures keep the reference register
 difference above. Sign-off's column is the one that was signed off.
 
 Open points
