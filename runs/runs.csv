@@ -54,3 +54,5 @@ release-1.0,LANES 8 with 20 scan ports and spare cells,signoff,55.3,0,12.0,107,0
 timer-correlation,LANES 8 with 20 scan ports and spare cells,handoff,55.1,0,11.3,,,,,timer_correlation.rst,hand-off timing sessions on the release-1.0 layout with each gate arc timed alone and OpenROAD's extraction; SS setup and hold of the session against sign-off's +55.3 and +12.0
 eco-1.1,LANES 8 with 20 scan ports and spare cells; 1.1 ECO,eco,,,,,,,,eco_1_1.rst,"make base eco eco-record at 8 threads on db8f791: base netlist equal to release 1.0's, 18 spare cells, 40 nets routed again on M2 to M6, +320.3 um; sign-off frozen, equiv, rtl, structure, slack and electrical passed"
 signoff-1.1,1.1 ECO on release 1.0's layout,signoff,55.3,0,12.0,107,0,16068,,release_1_1.rst,"make signoff on a clean checkout of 0e68f27; SIGNOFF PASS (frozen passed: 0 cells added, removed, resized or moved, 40 nets rerouted); recorded runs/signoff.csv; a first attempt was killed for memory beside three extra DRC runs and make signoff ran again on its build"
+release-1.1,1.1 ECO on release 1.0's layout,signoff,55.3,0,12.0,107,0,16068,,release_1_1.rst,"make signoff SIGNOFF_ARGS=--release on a clean checkout of d87104c; SIGNOFF PASS with nothing open, frozen passed; every own check and the ECO record; handoff-check passed and handoff-check-bad failed as it must"
+own-selftest-1.1,1.1 ECO on release 1.0's layout,checks,,,,,,,,eco_1_1.rst,make own-checks-selftest on the eco-1.1 build with sign-off parasitics of the ECO layout; all 12 bad inputs missed as they must
