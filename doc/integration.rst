@@ -421,7 +421,9 @@ View                                Release 1.1
 ``gtu.gds``                         new: M1 to M6 and V1 to V5 changed
 ``gtu.v``                           new: the spare cells' connections
 ``gtu_<corner>.spef``               new: 40 nets changed, and now extracted as
-                                    sign-off extracts (see Timer correlation)
+                                    sign-off extracts (see Timer correlation);
+                                    that extraction gives the same parasitics at
+                                    SS, FF and TT, so the three files are equal
 ``gtu_<mode>_<corner>.lib``         new: rebuilt on the ECO layout and with the
                                     timer settings below
 ``gtu_clock_report.txt``            new: on the new SPEF
@@ -448,7 +450,7 @@ cut and with each mode's SS model in place of its FF one, and fails unless
 all four faults are reported.
 
 =========================================== ===================================
-Check on the views in ``release-1.0``       Result
+Check on the views in ``release-1.1``       Result
 =========================================== ===================================
 ``make handoff-check``                      every item passes
 ``make handoff-check-bad``                  misses on the M9 and M7
