@@ -88,6 +88,57 @@ set centre_y [expr { ($zoom_y0 + $zoom_y1) / 2 }]
 set zoom [list [expr { $centre_x - $width / 2 }] [expr { $centre_y - $height / 2 }] \
   [expr { $centre_x + $width / 2 }] [expr { $centre_y + $height / 2 }]]
 
+# Zoom lists: names in columns, as few rows as fit the width in pixels
+proc list_columns { names size width } {
+  set gap [expr { 2 * [text_em $size] }]
+  for { set rows 1 } { $rows <= [llength $names] } { incr rows } {
+    set columns {}
+    set total [expr { -$gap }]
+    for { set first 0 } { $first < [llength $names] } { incr first $rows } {
+      set column [lrange $names $first [expr { $first + $rows - 1 }]]
+      set column_width 0.0
+      foreach name $column {
+        set column_width [expr { max($column_width, [text_width $name $size]) }]
+      }
+      lappend columns $column_width $column
+      set total [expr { $total + $gap + $column_width }]
+    }
+    if { $total <= $width } {
+      break
+    }
+  }
+  return $columns
+}
+
+# The lists take a band of their own above the zoom window, and the picture widens for a name that
+# would not fit.
+set list_size 13
+set pitch [expr { 1.4 * [text_em $list_size] }]
+set padding [text_em $list_size]
+set sections {}
+set widest 0.0
+foreach objects [list $cells $nets] kind {cells nets} color {yellow magenta} {
+  set names {}
+  foreach object $objects {
+    set name [string map {\\ ""} [$object getName]]
+    lappend names $name
+    set widest [expr { max($widest, [text_width $name $list_size]) }]
+  }
+  if { [llength $names] > 0 } {
+    lappend sections $color "[llength $names] $kind" $names
+  }
+}
+set zoom_pixels [expr { max(1000, int(ceil($widest + 2 * $padding))) }]
+set lines 1.0
+set list_columns {}
+foreach {color heading names} $sections {
+  set columns [list_columns $names $list_size [expr { $zoom_pixels - 2 * $padding }]]
+  lappend list_columns $columns
+  set lines [expr { $lines + 1.5 + [llength [lindex $columns 1]] }]
+}
+set zoom_scale [expr { $zoom_pixels / $width }]
+set band [expr { $lines * $pitch / $zoom_scale }]
+
 # The zoom window is shown on the whole block as a region, which exists only in memory here.
 lassign $zoom zx0 zy0 zx1 zy1
 set region [odb::dbRegion_create $block picture_zoom]
@@ -95,8 +146,11 @@ odb::dbBox_create $region [expr { round($zx0 * $dbu) }] [expr { round($zy0 * $db
   [expr { round($zx1 * $dbu) }] [expr { round($zy1 * $dbu) }]
 
 set die [$block getDieArea]
-set die_width [expr { double([$die xMax]) / $dbu }]
-set die_height [expr { double([$die yMax]) / $dbu }]
+set die_x0 [expr { double([$die xMin]) / $dbu }]
+set die_y0 [expr { double([$die yMin]) / $dbu }]
+set die_x1 [expr { double([$die xMax]) / $dbu }]
+set die_y1 [expr { double([$die yMax]) / $dbu }]
+set block_scale [expr { 1000 / ($die_x1 - $die_x0 + 8) }]
 set tech [[ord::get_db] getTech]
 
 # save_image on its own draws neither highlights nor labels, so the drawing runs in the offscreen viewer.
@@ -120,11 +174,10 @@ gui::show {
   if { [llength $spare_groups] > 0 } {
     append cell_legend " (spare [expr { [llength $spare_groups] == 1 ? "group" : "groups" }] [join $spare_groups {, }])"
   }
-  add_label -position [list 0 -5] -anchor "left center" -color yellow -size 14 $cell_legend
-  add_label -position [list 110 -5] -anchor "left center" -color magenta -size 14 "[llength $nets] ECO nets"
-  add_label -position [list 150 -5] -anchor "left center" -color white -size 14 "zoom window"
-  add_label -position [list 200 -5] -anchor "left center" -color "#c8f59a" -size 14 "SRAMs"
-  save_image -width 1000 -area [list -4 -9 [expr { $die_width + 4 }] [expr { $die_height + 4 }]] $::env(PICTURE)
+  set bottom [add_legend [list yellow $cell_legend magenta "[llength $nets] ECO nets" white "zoom window" \
+    "#c8f59a" SRAMs] $die_x0 $die_x1 $die_y0 $block_scale 14]
+  save_image -width 1000 -area [list [expr { $die_x0 - 4 }] $bottom [expr { $die_x1 + 4 }] [expr { $die_y1 + 4 }]] \
+    $::env(PICTURE)
   gui::clear_labels
 
   # Zoom: cells and the wires of M4 and up, dimmed to one grey, under the ECO
@@ -141,21 +194,36 @@ gui::show {
       gui::set_display_controls "Layers/$name" color "#262626"
     }
   }
-  set names {}
-  foreach objects [list $cells $nets] {
-    set list {}
-    foreach object [lrange $objects 0 5] {
-      lappend list [string map {\\ ""} [$object getName]]
+
+  # The viewer has no filled rectangle, so the band is blanked with rows of black block characters, which reach
+  # 0.62 em above and below their centre. Each row is drawn twice, half a character apart, to close the seams
+  # between characters.
+  set blank_size 40
+  set blank_em [expr { [text_em $blank_size] / $zoom_scale }]
+  set blank_row [string repeat "\u2588" [expr { int(($zx1 - $zx0) / (0.75 * $blank_em)) + 2 }]]
+  for { set y [expr { $zy1 + 0.62 * $blank_em }] } { $y < $zy1 + $band + 0.62 * $blank_em } \
+    { set y [expr { $y + $blank_em }] } {
+    foreach shift {0 0.4} {
+      add_label -position [list [expr { $zx0 + $shift * $blank_em }] $y] -anchor "left center" -color black \
+        -size $blank_size $blank_row
     }
-    if { [llength $objects] > 6 } {
-      lappend list "and [expr { [llength $objects] - 6 }] more"
-    }
-    lappend names [join $list ", "]
   }
-  set line_height [expr { $height / 24 }]
-  add_label -position [list [expr { $zx0 + $line_height / 2 }] [expr { $zy1 - $line_height }]] \
-    -anchor "left center" -color yellow -size 14 "cells: [lindex $names 0]"
-  add_label -position [list [expr { $zx0 + $line_height / 2 }] [expr { $zy1 - 2.2 * $line_height }]] \
-    -anchor "left center" -color magenta -size 14 "nets: [lindex $names 1]"
-  save_image -width 1000 -area $zoom $::env(ZOOM_PICTURE)
+
+  set y [expr { $zy1 + $band }]
+  foreach {color heading names} $sections columns $list_columns {
+    set y [expr { $y - $pitch / $zoom_scale }]
+    add_label -position [list [expr { $zx0 + $padding / $zoom_scale }] $y] -anchor "left center" -color $color \
+      -size $list_size $heading
+    set x [expr { $zx0 + $padding / $zoom_scale }]
+    foreach {column_width column} $columns {
+      set row_y $y
+      foreach name $column {
+        set row_y [expr { $row_y - $pitch / $zoom_scale }]
+        add_label -position [list $x $row_y] -anchor "left center" -color $color -size $list_size $name
+      }
+      set x [expr { $x + ($column_width + 2 * [text_em $list_size]) / $zoom_scale }]
+    }
+    set y [expr { $y - ([llength [lindex $columns 1]] + 0.5) * $pitch / $zoom_scale }]
+  }
+  save_image -width $zoom_pixels -area [list $zx0 $zy0 $zx1 [expr { $zy1 + $band }]] $::env(ZOOM_PICTURE)
 } false

@@ -50,8 +50,11 @@ foreach inst [$block getInsts] {
 puts "picture: $bands M7 bands, [dict size $groups] spare groups"
 
 set die [$block getDieArea]
-set die_width [expr { double([$die xMax]) / $dbu }]
-set die_height [expr { double([$die yMax]) / $dbu }]
+set die_x0 [expr { double([$die xMin]) / $dbu }]
+set die_y0 [expr { double([$die yMin]) / $dbu }]
+set die_x1 [expr { double([$die xMax]) / $dbu }]
+set die_y1 [expr { double([$die yMax]) / $dbu }]
+set scale [expr { 900 / ($die_x1 - $die_x0 + 8) }]
 
 # save_image on its own draws neither highlights nor labels, so the drawing runs in the offscreen viewer.
 gui::show {
@@ -76,10 +79,9 @@ gui::show {
   }
 
   # Legend under the die
-  set legend_y -5
-  add_label -position [list 0 $legend_y] -anchor "left center" -color "#c8f59a" -size 16 "SRAM banks"
-  add_label -position [list 48 $legend_y] -anchor "left center" -color yellow -size 16 "spare groups (column_row)"
-  add_label -position [list 150 $legend_y] -anchor "left center" -color "#c0587a" -size 16 "M7 reserved for the chip"
+  set bottom [add_legend [list "#c8f59a" "SRAM banks" yellow "spare groups (column_row)" \
+    "#c0587a" "M7 reserved for the chip"] $die_x0 $die_x1 $die_y0 $scale 16]
 
-  save_image -width 900 -area [list -4 -9 [expr { $die_width + 4 }] [expr { $die_height + 4 }]] $::env(PICTURE)
+  save_image -width 900 -area [list [expr { $die_x0 - 4 }] $bottom [expr { $die_x1 + 4 }] [expr { $die_y1 + 4 }]] \
+    $::env(PICTURE)
 } false
