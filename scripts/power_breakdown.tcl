@@ -107,8 +107,20 @@ verdict power_activity [expr { $activity_pct >= $annotated_min_pct }] \
 
 # An entry that names no pin means the workload ran on another netlist than this layout's
 set entries [array size ::so::activity]
+set strays {}
+if { $named_entries != $entries } {
+  foreach object [concat [get_pins -hierarchical *] [get_ports *]] {
+    set layout_keys([activity_key $object]) 1
+  }
+  foreach key [array names ::so::activity] {
+    if { ![info exists layout_keys($key)] && [llength [lappend strays $key]] >= 5 } {
+      break
+    }
+  }
+}
 verdict power_activity_names [expr { $named_entries == $entries }] \
-  "[expr { $entries - $named_entries }] of $entries activity entries name no pin or port of the layout"
+  "[expr { $entries - $named_entries }] of $entries activity entries name no pin or port of the layout[expr { \
+    [llength $strays] ? ", such as [join $strays {, }]" : "" }]"
 if { $activity_pct < $annotated_min_pct || $named_entries != $entries } {
   finish
 }
