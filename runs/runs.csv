@@ -56,3 +56,4 @@ eco-1.1,LANES 8 with 20 scan ports and spare cells; 1.1 ECO,eco,,,,,,,,eco_1_1.r
 signoff-1.1,1.1 ECO on release 1.0's layout,signoff,55.3,0,12.0,107,0,16068,,release_1_1.rst,"make signoff on a clean checkout of 0e68f27; SIGNOFF PASS (frozen passed: 0 cells added, removed, resized or moved, 40 nets rerouted); recorded runs/signoff.csv; a first attempt was killed for memory beside three extra DRC runs and make signoff ran again on its build"
 release-1.1,1.1 ECO on release 1.0's layout,signoff,55.3,0,12.0,107,0,16068,,release_1_1.rst,"make signoff SIGNOFF_ARGS=--release on a clean checkout of d87104c; SIGNOFF PASS with nothing open, frozen passed; every own check and the ECO record; handoff-check passed and handoff-check-bad failed as it must"
 own-selftest-1.1,1.1 ECO on release 1.0's layout,checks,,,,,,,,eco_1_1.rst,make own-checks-selftest on the eco-1.1 build with sign-off parasitics of the ECO layout; all 12 bad inputs missed as they must
+power-1.1,1.1 ECO on release 1.0's layout,power,,,,,,,,power_1_1.rst,"power breakdown of the release-1.1 layout on its sign-off workload and parasitics, SS and TT on one thread each, scripts at 03d5481: 69.34 mW at SS against sign-off's 69.36 (24.0 of it the specification's SRAM estimate), 73.57 mW at TT; power-breakdown-bad failed on a workload cut short and on a layout without a hold buffer, as it must"
