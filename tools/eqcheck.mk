@@ -2,10 +2,9 @@
 
 EQCHECK_DIR ?= build/eqcheck
 EQCHECK_WALL ?= 3600
-EQCHECK_LIBS = $(call asap7_libs,LVT) $(call asap7_libs,SLVT) $(MACRO_LIB)
+EQCHECK_LIBS = $(call asap7_libs,LVT) $(call asap7_libs,SLVT) $(call asap7_libs,RVT) $(MACRO_LIB)
 
-# last netlist of the layout flow, after scan stitching and global placement,
-# which is release 1.0's and compares with its RTL
+# last netlist of the layout flow, after scan stitching and global placement
 LAYOUT_NETLIST ?= build/flow/gtu_placed.v
 
 empty :=
@@ -34,11 +33,11 @@ eqcheck-synth: $(SYNTH_DIR)/gtu.v tools/eqcheck_job.yaml
 	$(call eqcheck_run,synth)
 
 # Scan is compared in functional mode: scan_en held at 0, and scan_out taken off both designs.
-eqcheck-layout: $(LAYOUT_NETLIST) $(BASE_SYNTH_DIR)/gtu.v tools/eqcheck_job.yaml
+eqcheck-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/gtu.v tools/eqcheck_job.yaml
 	rm -rf $(EQCHECK_DIR)/layout && mkdir -p $(EQCHECK_DIR)/layout
-	$(call eqcheck_ref,layout,--remove-port scan_out,$(BASE_SYNTH_FILES))
+	$(call eqcheck_ref,layout,--remove-port scan_out,$(SYNTH_FILES))
 	python3 scripts/drop_output_port.py $(LAYOUT_NETLIST) gtu scan_out > $(EQCHECK_DIR)/layout/net.v
-	cp -r $(BASE_SYNTH_DIR)/stages $(EQCHECK_DIR)/layout/stages
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/layout/stages
 	$(call eqcheck_job,layout)
 	echo "constants: {scan_en: 0}" >> $(EQCHECK_DIR)/layout.yaml
 	$(call eqcheck_run,layout)

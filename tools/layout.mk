@@ -3,8 +3,7 @@
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 FLOW_DIR ?= build/flow
 NUM_CORES ?= 4
-# The layout is release 1.0's, from its own netlist; release 1.1 is an ECO on it
-LAYOUT_NETLIST_IN ?= $(BASE_SYNTH_DIR)/gtu.v
+LAYOUT_NETLIST_IN ?= $(SYNTH_DIR)/gtu.v
 LAYOUT_SDC ?= constraints/gtu_func.sdc
 LAYOUT_RESULTS = $(FLOW_DIR)/results/asap7/gtu/base
 LAYOUT_LOGS = $(FLOW_DIR)/logs/asap7/gtu/base
@@ -13,13 +12,21 @@ LAYOUT_REPORTS = $(FLOW_DIR)/reports/asap7/gtu/base
 LATE_SCRIPTS = $(wildcard flow/cts*.tcl flow/clock*.tcl flow/route*.tcl flow/final*.tcl)
 LAYOUT_SCRIPTS = flow/config.mk $(filter-out $(LATE_SCRIPTS),$(wildcard flow/*.tcl))
 
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. The RVT XOR2 and XNOR2 cells are barred in every stage, because the
+# fast RVT library has no A-to-Y arc for them, and hold through them would go
+# untimed at FF.
+RVT_DONT_USE_CELLS = XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R
+EARLY_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(RVT_DONT_USE_CELLS)
+
 # Marking the netlist and SDC as old keeps the flow from synthesizing again;
 # the copy step clears every later stage instead.
-layout_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+layout_flow_base = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST_IN)) \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v -o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
+layout_flow = $(layout_flow_base) DONT_USE_CELLS='$(EARLY_DONT_USE_CELLS)'
 
 # Names the inputs, so that switching to another netlist starts afresh
 $(FLOW_DIR)/inputs.txt: FORCE
@@ -50,10 +57,10 @@ $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_RESULTS)/3_place.v: $(FLOW_DIR)/place.sta
 
 # From the clock tree on, hold repair may use the HB delay cells, which the
 # platform's pattern *xp* bars with the weak gates; this list keeps the rest
-# barred. The platform sets DONT_USE_CELLS itself, so it goes on the command line.
+# barred.
 LATE_DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
-	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG*
-layout_flow_late = $(layout_flow) DONT_USE_CELLS='$(LATE_DONT_USE_CELLS)'
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* $(RVT_DONT_USE_CELLS)
+layout_flow_late = $(layout_flow_base) DONT_USE_CELLS='$(LATE_DONT_USE_CELLS)'
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp $(filter flow/cts% flow/clock%,$(LATE_SCRIPTS)) constraints/gtu_flow.sdc
 	rm -f $(LAYOUT_RESULTS)/[4-6]_* $(FLOW_DIR)/grt.stamp $(FLOW_DIR)/route.stamp $(FLOW_DIR)/final.stamp
@@ -80,10 +87,10 @@ $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.stamp $(filter flow/final%,$(LATE_SCR
 
 $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.v: $(FLOW_DIR)/final.stamp
 
-# Metal-only ECO on the routed base layout, then the stock final report and GDS
-# on the patched database, in a work folder of its own
+# Metal-only ECO on the routed layout, then the stock final report and GDS on
+# the patched database, in a work folder of its own; ECO_PATCH names the patch
 ECO_DIR ?= build/eco
-ECO_PATCH ?= flow/eco_trigger_count.txt
+ECO_PATCH ?=
 ECO_RESULTS = $(ECO_DIR)/results/asap7/gtu/base
 ECO_LOGS = $(ECO_DIR)/logs/asap7/gtu/base
 eco_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
@@ -91,6 +98,7 @@ eco_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(LATE_DONT_USE_CELLS)'
 
 $(ECO_DIR)/eco.stamp: $(FLOW_DIR)/final.stamp flow/eco.tcl $(ECO_PATCH) $(filter flow/final%,$(LATE_SCRIPTS))
+	[ -n "$(ECO_PATCH)" ] || { echo "ECO_PATCH names no patch"; exit 1; }
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_START_ODB=$(abspath $(LAYOUT_RESULTS)/6_final.odb) ECO_PATCH=$(ECO_PATCH) ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || \

@@ -7,7 +7,7 @@ OWN_THREADS ?= 4
 OWN_SEED ?= 1
 OWN_RESULTS = $(FLOW_DIR)/results/asap7/gtu/base
 
-# Inputs: the final layout, after the ECO; floorplan and chains are the base layout's
+# Inputs: the final layout, its floorplan and its chains
 OWN_DEF ?= $(FINAL_DEF)
 OWN_NETLIST ?= $(FINAL_NETLIST)
 OWN_FLOORPLAN_DEF ?= $(OWN_RESULTS)/2_floorplan.def
@@ -157,6 +157,7 @@ own-checks-selftest: $(OWN_DIR)/cell_wrappers.v
 	python3 scripts/own_bad_inputs.py hold $(OWN_DEF) $(OWN_BAD)/layout/hold.def
 	-$(call own_layout_run,hold_buffers,$(OWN_BAD)/layout/hold_buffers.txt,DEF=$(OWN_BAD)/layout/hold.def,$(OWN_BAD)/pending)
 	$(call own_expect_miss,hold_buffer_area,$(OWN_BAD)/layout/hold_buffers.txt)
+	$(call own_expect_miss,hold_buffer_count,$(OWN_BAD)/layout/hold_buffers.txt)
 	python3 scripts/own_bad_inputs.py m7-wire $(OWN_DEF) $(OWN_BAD)/layout/m7.def $(OWN_FLOORPLAN_DEF)
 	python3 scripts/own_bad_inputs.py m7-abstract $(OWN_FLOORPLAN_DEF) $(OWN_BAD)/layout/abstract.lef
 	-$(call own_layout_run,m7_use,$(OWN_BAD)/layout/m7_use.txt,DEF=$(OWN_BAD)/layout/m7.def FLOORPLAN_DEF=$(OWN_BAD)/layout/m7.def ABSTRACT_LEF=$(OWN_BAD)/layout/abstract.lef,$(OWN_BAD)/pending)

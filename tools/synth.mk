@@ -20,15 +20,9 @@ SYNTH_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_VT),$(ASAP7_LEF)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
 	$(ASAP7_LEF)/fakeregfile_128x64.lef
 
-# Release 1.0's RTL differs in the counter block alone; its netlist is the
-# start of the base layout that the 1.1 ECO patches
-BASE_SYNTH_FILES = $(patsubst rtl/gtu_counters.sv,base/gtu_counters.sv,$(SYNTH_FILES))
-
-.PHONY: synth synth-base synth-report
+.PHONY: synth synth-report
 
 synth: $(SYNTH_DIR)/gtu.v
-
-synth-base: $(BASE_SYNTH_DIR)/gtu.v
 
 # $(1) is the output folder, $(2) the RTL files
 define synth_run
@@ -42,9 +36,6 @@ endef
 
 $(SYNTH_DIR)/gtu.v: $(SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk design.json
 	$(call synth_run,$(SYNTH_DIR),$(SYNTH_FILES))
-
-$(BASE_SYNTH_DIR)/gtu.v: $(BASE_SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk design.json
-	$(call synth_run,$(BASE_SYNTH_DIR),$(BASE_SYNTH_FILES))
 
 synth-report: $(SYNTH_DIR)/gtu.v
 	cat $(SYNTH_DIR)/units.txt $(SYNTH_DIR)/results.txt

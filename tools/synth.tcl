@@ -11,7 +11,7 @@ read_lef {*}$::env(SYNTH_LEFS)
 
 # cells left out
 # DFFHQx4 and DFFLQx4 have no scan twin, so every flop maps to a DFFHQN that the scan swap can replace.
-# The platform bars the thin cells. Scan flops come from the scan step, and no clock gate is inferred.
+# The platform bars the thin cells. Scan flops come from the scan step.
 set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* DHL* DLL*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
@@ -37,6 +37,11 @@ if {[llength $clock_gates]} {
 set synchronizers [get_cells -hierarchical -filter "ref_name == gtu_reset_sync || ref_name == gtu_sync"]
 puts "clock gates kept: [llength $clock_gates], synchronizers kept: [llength $synchronizers]"
 set_dont_touch $synchronizers
+
+# Register enables of eight bits or more become clock gates, since an
+# ungated SDFH spends most of its power on its clock pin. The gates' test
+# enable is tied low here, and the scan step opens them on scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 synthesize -stages $out_dir/stages
 
