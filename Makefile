@@ -7,24 +7,22 @@ export FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow
 NUM_CORES ?= 4
 SYNTH_DIR ?= build/synth
-BASE_SYNTH_DIR ?= $(SYNTH_DIR)_1_0
 LAYOUT_NETLIST = $(FLOW_DIR)/gtu_placed.v
 PLACED_DEF = $(FLOW_DIR)/gtu_placed.def
-# Release 1.0's routed layout is the base; release 1.1 is a metal-only ECO on it
-BASE_DEF = $(FLOW_DIR)/gtu_final.def
-BASE_GDS = $(FLOW_DIR)/gtu_final.gds
-BASE_NETLIST = $(FLOW_DIR)/gtu_final.v
+FINAL_DEF = $(FLOW_DIR)/gtu_final.def
+FINAL_GDS = $(FLOW_DIR)/gtu_final.gds
+FINAL_NETLIST = $(FLOW_DIR)/gtu_final.v
+# A metal-only ECO on the routed layout, for the next change on its spares
 ECO_DIR ?= build/eco
-FINAL_DEF = $(ECO_DIR)/gtu_final.def
-FINAL_GDS = $(ECO_DIR)/gtu_final.gds
-FINAL_NETLIST = $(ECO_DIR)/gtu_final.v
-HANDOFF_ODB ?= $(ECO_DIR)/results/asap7/gtu/base/6_final.odb
+ECO_DEF = $(ECO_DIR)/gtu_final.def
+ECO_GDS = $(ECO_DIR)/gtu_final.gds
+ECO_NETLIST = $(ECO_DIR)/gtu_final.v
 
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: floorplan place cts grt route final signoff check-flow-logs check-floorplan \
 	check-floorplan-bad ci-flow signoff-early signoff-ci model ci picture picture-routed picture-eco handoff handoff-check \
-	handoff-check-bad views handoff-record port-budget-fixed base base-check base-check-bad eco eco-record clean
+	handoff-check-bad views handoff-record port-budget-fixed eco eco-record clean
 
 floorplan: $(FLOW_DIR)/floorplan.stamp
 
@@ -42,74 +40,55 @@ grt: $(FLOW_DIR)/grt.stamp
 
 route: $(FLOW_DIR)/route.stamp
 
-base: $(BASE_DEF) $(BASE_GDS) $(BASE_NETLIST)
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 
-$(BASE_DEF): $(FLOW_DIR)/final.stamp
+$(FINAL_DEF): $(FLOW_DIR)/final.stamp
 	cp $(LAYOUT_RESULTS)/6_final.def $@
 
-$(BASE_GDS): $(FLOW_DIR)/final.stamp
+$(FINAL_GDS): $(FLOW_DIR)/final.stamp
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
-$(BASE_NETLIST): $(FLOW_DIR)/final.stamp
+$(FINAL_NETLIST): $(FLOW_DIR)/final.stamp
 	cp $(LAYOUT_RESULTS)/6_final.v $@
 
-# The base must be release 1.0's layout: its netlist's SHA-256 equals the one
-# that the release record lists for gtu.v
-BASE_RECORD ?= runs/release_1_0.rst
-base_check = expected=$$(awk '$$1 == "gtu.v" { print $$3 }' $(BASE_RECORD)); \
-	actual=$$(sha256sum $(1) | cut -d " " -f 1); \
-	echo "base netlist $(1): $$actual"; echo "release 1.0 netlist in $(BASE_RECORD): $$expected"; \
-	[ -n "$$expected" ] && [ "$$actual" = "$$expected" ]
-base-check: $(BASE_NETLIST)
-	$(call base_check,$(BASE_NETLIST))
-
-# The same check on the 1.1 netlist must fail
-base-check-bad: $(FINAL_NETLIST)
-	if ( $(call base_check,$(FINAL_NETLIST)) ); then echo "base check passed another netlist"; exit 1; fi
-
-eco: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+eco: $(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST)
 
 # The ECO's record: spare cells used, nets routed again, layers changed and
 # spares left, from the base and patched DEFs; then the new logic's timing on
 # sign-off's parasitics, setup at SS and hold at FF
 ECO_RECORD_DIR ?= $(ECO_DIR)/record
-eco_timing_run = DEF=$(FINAL_DEF) MODE=func CORNER=$(1) SDC=constraints/gtu_func.sdc SPEF=$(OWN_SPEF_$(1)) \
+eco_timing_run = DEF=$(ECO_DEF) MODE=func CORNER=$(1) SDC=constraints/gtu_func.sdc SPEF=$(OWN_SPEF_$(1)) \
 	ECO_OBJECTS=$(ECO_DIR)/eco_objects.txt REPORT=$(ECO_RECORD_DIR)/timing_$(1).txt \
 	timeout 1800 openroad -exit -no_init -threads 1 scripts/eco_timing.tcl > $(ECO_RECORD_DIR)/timing_$(1).log 2>&1
-eco-record: $(BASE_DEF) $(FINAL_DEF)
+eco-record: $(FINAL_DEF) $(ECO_DEF)
 	mkdir -p $(ECO_RECORD_DIR)
-	status=0; python3 scripts/eco_record.py $(ECO_PATCH) $(BASE_DEF) $(FINAL_DEF) \
-	  $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	status=0; python3 scripts/eco_record.py $(ECO_PATCH) $(FINAL_DEF) $(ECO_DEF) \
+	  $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  > $(ECO_RECORD_DIR)/eco_record.txt || status=1; \
 	( $(call eco_timing_run,SS) ) & slow=$$!; ( $(call eco_timing_run,FF) ) & fast=$$!; \
 	wait $$slow || status=1; wait $$fast || status=1; \
 	cat $(ECO_RECORD_DIR)/eco_record.txt; grep -h "^func " $(ECO_RECORD_DIR)/timing_SS.txt $(ECO_RECORD_DIR)/timing_FF.txt; \
 	exit $$status
 
-final: base eco
-
-$(FINAL_DEF): $(ECO_DIR)/eco.stamp
+$(ECO_DEF): $(ECO_DIR)/eco.stamp
 	cp $(ECO_RESULTS)/6_final.def $@
 
-$(FINAL_GDS): $(ECO_DIR)/eco.stamp
+$(ECO_GDS): $(ECO_DIR)/eco.stamp
 	cp $(ECO_RESULTS)/6_final.gds $@
 
-$(FINAL_NETLIST): $(ECO_DIR)/eco.stamp
+$(ECO_NETLIST): $(ECO_DIR)/eco.stamp
 	cp $(ECO_RESULTS)/6_final.v $@
 
 # The whole sign-off on the routed block, recorded in runs/signoff.csv, then
-# the project's own checks where their fragment is present. MAKE_COMMAND in
-# place of MAKE keeps make -n from running the sign-off.
+# the project's own checks and their self-test. MAKE_COMMAND in place of MAKE
+# keeps make -n from running the sign-off.
 SIGNOFF_ARGS ?= --record
-# the 1.1 netlist is the reference of the equivalence check, and the own M7 check
-# reads the hand-off abstract, so both come first
+# the own M7 check reads the hand-off abstract, so the views come first
 signoff: synth final handoff
 	status=0; \
-	$(MAKE_COMMAND) --no-print-directory base-check || status=1; \
-	signoff run signoff/gtu.toml -D synth_dir=$(SYNTH_DIR) -D base=$(FLOW_DIR) -D flow=$(ECO_DIR) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE_COMMAND) --no-print-directory -q own-checks > /dev/null 2>&1; \
-	if [ $$? -ne 2 ]; then $(MAKE_COMMAND) --no-print-directory own-checks || status=1; fi; \
-	$(MAKE_COMMAND) --no-print-directory eco-record || status=1; \
+	signoff run signoff/gtu.toml -D synth_dir=$(SYNTH_DIR) -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE_COMMAND) --no-print-directory own-checks || status=1; \
+	$(MAKE_COMMAND) --no-print-directory own-checks-selftest || status=1; \
 	exit $$status
 
 # unconstrained endpoints, unmatched constraints, illegal macros, open supplies
@@ -162,7 +141,6 @@ doc/gtu_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl scripts/picture_read
 
 # An ECO's cells and nets on its routed layout, from the list that the ECO stage writes
 ECO_OBJECTS ?= $(ECO_DIR)/eco_objects.txt
-ECO_DEF ?= $(FINAL_DEF)
 ECO_PICTURE ?= doc/gtu_eco.png
 ECO_ZOOM_PICTURE ?= $(ECO_PICTURE:.png=_zoom.png)
 
@@ -196,13 +174,13 @@ $(HANDOFF_DIR)/gtu_func.sdc $(HANDOFF_DIR)/gtu_shift.sdc: $(HANDOFF_DIR)/%: cons
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/gtu.lef: $(ECO_DIR)/eco.stamp scripts/handoff_abstract.tcl scripts/abstract_m7.py
+$(HANDOFF_DIR)/gtu.lef: $(FLOW_DIR)/final.stamp scripts/handoff_abstract.tcl scripts/abstract_m7.py
 	mkdir -p $(HANDOFF_DIR)/flow
 	$(call handoff_session,scripts/handoff_abstract.tcl,abstract, \
 	  HANDOFF_RAW_LEF=$(abspath $(HANDOFF_DIR)/flow/gtu_raw.lef) HANDOFF_BANDS=$(abspath $(HANDOFF_DIR)/flow/m7_bands.txt))
 	python3 scripts/abstract_m7.py $(HANDOFF_DIR)/flow/gtu_raw.lef $(HANDOFF_DIR)/flow/m7_bands.txt $@
 
-$(HANDOFF_DIR)/gtu_%.spef: $(ECO_DIR)/eco.stamp scripts/handoff_parasitics.tcl
+$(HANDOFF_DIR)/gtu_%.spef: $(FLOW_DIR)/final.stamp scripts/handoff_parasitics.tcl
 	mkdir -p $(HANDOFF_DIR)/flow
 	$(call handoff_session,scripts/handoff_parasitics.tcl,parasitics_$*, \
 	  HANDOFF_CORNER=$* HANDOFF_SPEF=$(abspath $@))
@@ -302,6 +280,45 @@ boundary-slack: $(FINAL_DEF) $(HANDOFF_DIR)/gtu_func_SS.lib $(HANDOFF_DIR)/gtu_f
 	[ $$(grep -c . $(BOUNDARY_DIR)/boundary_slack.txt) -eq 20 ] || { echo "boundary table incomplete"; status=1; }; \
 	exit $$status
 
+# Power by group, kind and Vt at SS and TT, on a sign-off run's workload and
+# parasitics (POWER_SIGNOFF, that run's --out folder), against that run's
+# figures at SS. A measurement for the run records.
+.PHONY: power-breakdown power-breakdown-bad
+POWER_DEF ?= $(FINAL_DEF)
+POWER_SIGNOFF ?= build/signoff/gtu
+POWER_DIR ?= build/power
+power_run = CORNER=$(1) DEF=$(2) ACTIVITY=$(3) SPEF=$(POWER_SIGNOFF)/parasitics/$(1).spef \
+	SIGNOFF_JSON=$(POWER_SIGNOFF)/report.json REPORT=$(POWER_DIR)/$(4)_$(1).txt \
+	INSTANCES=$(POWER_DIR)/$(4)_$(1)_instances.tsv \
+	timeout 3600 openroad -exit -no_init -threads 1 scripts/power_breakdown.tcl > $(POWER_DIR)/$(4)_$(1).log 2>&1
+power-breakdown: $(POWER_DEF)
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	status=0; pids=""; for corner in SS TT; do \
+	  ( $(call power_run,$${corner},$(POWER_DEF),$(POWER_SIGNOFF)/activity/activity.tcl,power) ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^PASS\|^MISS" $(POWER_DIR)/power_SS.txt $(POWER_DIR)/power_TT.txt; \
+	python3 scripts/power_breakdown.py --ss $(POWER_DIR)/power_SS.tsv --tt $(POWER_DIR)/power_TT.tsv \
+	  --signoff $(POWER_SIGNOFF)/report.json --ss-instances $(POWER_DIR)/power_SS_instances.tsv \
+	  --tt-instances $(POWER_DIR)/power_TT_instances.tsv > $(POWER_DIR)/power_breakdown.rst || status=1; \
+	cat $(POWER_DIR)/power_breakdown.rst; exit $$status
+
+# The same run at SS on the workload cut to half its lines, and on the layout
+# without its first hold buffer, must fail on each.
+POWER_BAD = $(POWER_DIR)/bad
+power-breakdown-bad: $(POWER_DEF)
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	activity=$(POWER_SIGNOFF)/activity/activity.tcl; \
+	  head -n $$(( $$(wc -l < $$activity) / 2 )) $$activity > $(POWER_BAD)/activity_cut.tcl
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && cut == "" && $$1 == "-" && $$2 ~ /^hold[0-9]+$$/ { cut = $$2; next } \
+	  cut != "" { gsub("\\( " cut " [A-Z]+ \\)", "") } { print }' $(POWER_DEF) > $(POWER_BAD)/layout_cut.def
+	( $(call power_run,SS,$(POWER_DEF),$(POWER_BAD)/activity_cut.tcl,bad/activity) ) & first=$$!; \
+	( $(call power_run,SS,$(POWER_BAD)/layout_cut.def,$(POWER_SIGNOFF)/activity/activity.tcl,bad/layout) ) & second=$$!; \
+	if wait $$first; then echo "power breakdown passed a workload cut short"; exit 1; fi; \
+	if wait $$second; then echo "power breakdown passed a layout without a cell"; exit 1; fi; \
+	grep "^MISS power_activity " $(POWER_BAD)/activity_SS.txt && \
+	grep "^MISS power_activity_names " $(POWER_BAD)/layout_SS.txt
+
 # Committed copies of the small views, which sign-off compares with each
 # build. After a change to the layout or the constraints, run this target and
 # commit views/ with the change.
@@ -319,4 +336,4 @@ handoff-record: handoff
 	done | tee release_record.txt
 
 clean:
-	rm -rf $(FLOW_DIR) $(ECO_DIR) $(SYNTH_DIR) $(BASE_SYNTH_DIR) $(equivalence_dir) build/ci
+	rm -rf $(FLOW_DIR) $(ECO_DIR) $(SYNTH_DIR) $(equivalence_dir) build/ci

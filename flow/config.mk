@@ -14,8 +14,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile_128x64
 
-# Libraries: LVT first (flops, taps, clock buffers), SLVT for repair only
-export ASAP7_USE_VT = LVT SLVT
+# Libraries: LVT first (flops, taps, clock buffers), SLVT for repair, and RVT
+# for power recovery, which moves cells with setup slack to spare onto it
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER       = WC
 export CORNERS      = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -50,6 +51,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 export SCAN_CHAIN_COUNT              = 20
 export SCAN_CHAIN_MAX_LENGTH        ?= 1000
 export SCAN_CHAINS_BY_CLOCK         ?= core_clk 18 fabric_clk 2
+# Re-ordering after the tree: 1 ps of clock that a scan input sees later than
+# its feeding flop weighs as much as this many um of scan wire
+export SCAN_ORDER_SKEW_COST          = 5
 
 # Placement
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)pins.tcl
@@ -76,24 +80,36 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
                                 -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -max_slew 70 -apply_ndr none
 export TIMING_SDC             = $(FLOW_SCRIPTS)../constraints/gtu_flow.sdc
-# The SRAM pins are planned 30 ps before the register mean. Routing brings
-# their branch 5 to 8 ps closer than the placement estimate shows, so the
-# tree aims 6 ps further.
-export SRAM_CLOCK_OFFSET      = 36
-export SRAM_CLOCK_RADIUS      = 80
+# The SRAM pins are planned 30 ps before the register mean.
+export SRAM_CLOCK_OFFSET      = 30
+# The tap hangs on a tree net with a pin this near the banks' centre. With
+# the gated registers of synthesis the root net's nearest pin lay beyond
+# 80 um, and a later net left the SRAM pins 17 ps after the register mean.
+export SRAM_CLOCK_RADIUS      = 130
 export SRAM_CLOCK_GATE        = ICGx5_ASAP7_75t_L
 export SRAM_CLOCK_TAP         = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_COLUMN      = BUFx8_ASAP7_75t_L
 
 # Timing repair, at the slow and fast corners
-# Hold is repaired to 20 ps past zero, because routing and the chip's flat
-# timing each take a few ps of it.
-export HOLD_SLACK_MARGIN  = 20
+# On release 1.1's layout the flow's extracted hold slack was 3.6 ps above
+# sign-off's, so hold is repaired to 8 ps past zero: that difference and a
+# guard of 4.4 ps for the chip's flat timing.
+export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 0
+
+# Power recovery after the tree's repair gives setup slack beyond this margin
+# to RVT and smaller cells. Placement estimates read setup about 20 ps worse
+# than sign-off on release 1.1, and the repair on global routes takes back
+# what the routes need.
+export RECOVER_SETUP_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)route_prepare.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)../tools/route_repair.tcl
+# Hold margin of the repair on the extracted layout. Sign-off read the
+# scan input ports' paths 9.4 ps worse than this extraction, where the
+# worst internal path differed by 3.6 ps.
+export ROUTED_HOLD_MARGIN    = 12
 # at most this many clock sinks across an SRAM move to a leaf on their side
 export CLOCK_LEAF_MOVE       = 16
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)final_prepare.tcl

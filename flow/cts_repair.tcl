@@ -69,6 +69,12 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 repair_design_helper
 repair_timing_helper
 detailed_placement
+
+# Power recovery
+# Setup slack beyond the margin goes to RVT and smaller cells, which leak a
+# sixth as much.
+repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

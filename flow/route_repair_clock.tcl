@@ -15,10 +15,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Only register clock pins move. A clock gate or buffer on a leaf was hung
+# there by the tree builder for its own delay, and moved to another leaf it
+# came up to 38 ps late.
 proc leaf_sinks { net } {
   set sinks {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
       lappend sinks $iterm
     }
   }

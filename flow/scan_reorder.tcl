@@ -7,6 +7,7 @@
 # chain keeps its flops, its ends and its clock; only the order inside changes.
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc ::scan_point { inst } {
   set box [$inst getBBox]
@@ -15,29 +16,6 @@ proc ::scan_point { inst } {
 
 proc ::distance { a b } {
   expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
-}
-
-# Order of points for a short path from start, nearest neighbour first
-proc ::short_path { points start } {
-  set left [lsearch -all $points *]
-  set order {}
-  set here $start
-  while { [llength $left] > 0 } {
-    set best_at 0
-    set best_distance 1e18
-    for { set i 0 } { $i < [llength $left] } { incr i } {
-      set candidate [distance $here [lindex $points [lindex $left $i]]]
-      if { $candidate < $best_distance } {
-        set best_distance $candidate
-        set best_at $i
-      }
-    }
-    set next [lindex $left $best_at]
-    lappend order $next
-    set here [lindex $points $next]
-    set left [lreplace $left $best_at $best_at]
-  }
-  return $order
 }
 
 proc ::net_driver_term { net } {
@@ -147,11 +125,36 @@ dict for { index entry } $listed {
 
 utl::info FLW 986 "[leaf_crossings $chains] links between leaf nets before re-ordering"
 
-# New order: leaves on a short path from the first flop, and within a leaf
-# the flops on a short path from where the last leaf ended. The first
+# Clock arrival of a chain flop at the fast corner, the midpoint of early and
+# late, in ps
+set ::arrival {}
+proc ::arrival_of { inst } {
+  set name [$inst getName]
+  if { ![dict exists $::arrival $name] } {
+    set times [clock_arrival_of [sta::find_pin $name/CLK] fast $::chain_clock($name)]
+    if { [llength $times] != 2 } {
+      utl::error FLW 993 "no clock arrival at scan flop $name"
+    }
+    dict set ::arrival $name [expr { ([lindex $times 0] + [lindex $times 1]) / 2.0 }]
+  }
+  dict get $::arrival $name
+}
+foreach chain $chains {
+  foreach inst [lindex $chain 2] {
+    set ::chain_clock([$inst getName]) [lindex $chain 1]
+  }
+}
+
+# New order
+# A scan input should be fed by a flop whose clock arrives no earlier than its
+# own, so that the Q-to-SI path needs no hold buffer. Within a leaf the flops
+# go from the latest clock to the earliest. The next leaf is the one nearest
+# to the last flop, where each ps by which its latest clock comes after the
+# last flop's clock counts as SCAN_ORDER_SKEW_COST um of distance. The first
 # and last flops stay where the stitch put them, next to the scan ports and
 # already held to its end rules (no synchronizer's first stage, no flop that
 # drives a port), so the wiring at both ports is left as it is.
+set skew_cost $::env(SCAN_ORDER_SKEW_COST)
 set reordered {}
 foreach chain $chains {
   lassign $chain index clock_name order
@@ -162,21 +165,31 @@ foreach chain $chains {
   foreach inst [lrange $order 1 end-1] {
     dict lappend members [[leaf_net $inst] getName] $inst
   }
-  set leaves [dict keys $members]
-  set centres {}
-  foreach leaf $leaves {
-    set points [lmap inst [dict get $members $leaf] { scan_point $inst }]
+  set leaves {}
+  dict for { leaf flops } $members {
+    set timed [lsort -real -decreasing -index 1 [lmap inst $flops { list $inst [arrival_of $inst] }]]
+    set points [lmap inst $flops { scan_point $inst }]
     set x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
     set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
-    lappend centres [list $x $y]
+    lappend leaves [list [lmap entry $timed { lindex $entry 0 }] [lindex $timed 0 1] [list $x $y]]
   }
+
   set new_order [list $first]
-  foreach leaf_index [short_path $centres [scan_point $first]] {
-    set flops [dict get $members [lindex $leaves $leaf_index]]
-    set points [lmap inst $flops { scan_point $inst }]
-    foreach i [short_path $points [scan_point [lindex $new_order end]]] {
-      lappend new_order [lindex $flops $i]
+  while { [llength $leaves] > 0 } {
+    set here [scan_point [lindex $new_order end]]
+    set here_arrival [arrival_of [lindex $new_order end]]
+    set best_at 0
+    set best_cost 1e18
+    for { set i 0 } { $i < [llength $leaves] } { incr i } {
+      lassign [lindex $leaves $i] flops latest centre
+      set cost [expr { [distance $here $centre] / double($dbu) + $skew_cost * max(0.0, $latest - $here_arrival) }]
+      if { $cost < $best_cost } {
+        set best_cost $cost
+        set best_at $i
+      }
     }
+    lappend new_order {*}[lindex $leaves $best_at 0]
+    set leaves [lreplace $leaves $best_at $best_at]
   }
   lappend new_order $last
   if { [llength $new_order] != [llength $order] } {
@@ -184,6 +197,22 @@ foreach chain $chains {
   }
   lappend reordered [list $index $clock_name $new_order]
 }
+
+# Links whose scan input's clock comes later than the feeding flop's
+proc ::late_links { chains } {
+  set count 0
+  foreach chain $chains {
+    set previous ""
+    foreach inst [lindex $chain 2] {
+      if { $previous ne "" && [arrival_of $inst] > [arrival_of $previous] + 1.0 } {
+        incr count
+      }
+      set previous $inst
+    }
+  }
+  return $count
+}
+utl::info FLW 994 "[late_links $chains] links with a later capture clock (over 1 ps) before re-ordering, [late_links $reordered] after"
 
 # Reconnect SI
 # Repair after placement has put an inverter pair or a buffer between some

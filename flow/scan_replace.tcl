@@ -64,3 +64,44 @@ utl::info FLW 903 "scan replacement: $replaced flops, $inverted of them with an 
 foreach entry $kept {
   utl::info FLW 904 "left without scan: $entry"
 }
+
+# Test enable of the clock gates that synthesis made from register enables
+# Synthesis ties their SE low, and the registers behind them would then get
+# no clock while the chains shift. They open on scan_en, as the RTL's own
+# gates do.
+set opened 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if { $net == "NULL" || $net == $scan_enable } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if { ![string match TIELO* $driver] } {
+    utl::error FLW 905 "clock gate [$inst getName] has SE on [$net getName], neither scan_en nor a tie to 0"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  dict set freed_ties [$net getName] $net
+  incr opened
+}
+utl::info FLW 906 "$opened clock gates opened by scan_en"
+
+# Tie cells that drive nothing now go
+if { [info exists freed_ties] } {
+  dict for { name net } $freed_ties {
+    if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+      odb::dbNet_destroy $net
+      utl::info FLW 907 "tie cell of $name removed"
+    }
+  }
+}

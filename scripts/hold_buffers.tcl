@@ -6,6 +6,8 @@ read_layout $::env(DEF)
 # The router's repair names each hold buffer hold<N>.
 set pattern {^hold[0-9]+$}
 set limit_pct 10.0
+# release 1.2's target, half of release 1.1's 12,813
+set limit_count 6400
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -44,4 +46,6 @@ set share [expr { 100.0 * $hold_area / $cell_area }]
 verdict hold_buffer_area [expr { $share < $limit_pct }] \
   [format "%.2f%% of standard-cell area (%d buffers, %.1f of %.1f um2), limit below %.0f%%" \
     $share $hold_count $hold_area $cell_area $limit_pct]
+verdict hold_buffer_count [expr { $hold_count <= $limit_count }] \
+  [format "%d hold buffers, limit %d" $hold_count $limit_count]
 finish

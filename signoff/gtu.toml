@@ -3,11 +3,10 @@ design = "design.json"
 # about 90,000 cells and 16 SRAMs: tools get three times their usual time
 patience = 3
 
-# build folders of synthesis, release 1.0's layout and the 1.1 ECO on it; make signoff passes its own
+# build folders of synthesis and layout; make signoff passes its own
 [vars]
 synth_dir = "build/synth"
-base = "build/flow"
-flow = "build/eco"
+flow = "build/flow"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -17,13 +16,6 @@ model = ["macros/fakeregfile_128x64.sv"]
 synth = "$synth_dir/gtu.v"
 def = "$flow/gtu_final.def"
 gds = "$flow/gtu_final.gds"
-
-# Release 1.1 is a metal-only ECO on release 1.0's routed layout
-[frozen]
-start = "$base/gtu_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the ECO rewires spare cells of groups 3_0 and 4_0 and routes the touched nets again on M2 to M6, so its masks are M1 to M6 and V1 to V5 (M1 only under the new vias into cell pins); M7 keeps the chip's bands and M8 and M9 the grid"
 
 [[mode]]
 name = "func"
