@@ -22,7 +22,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: floorplan place cts grt route final signoff check-flow-logs check-floorplan \
 	check-floorplan-bad ci-flow signoff-early signoff-ci model ci picture picture-routed picture-eco handoff handoff-check \
-	handoff-check-bad views handoff-record port-budget-fixed eco eco-record clean
+	handoff-check-bad views handoff-record port-budget-fixed eco eco-record abstract-pins abstract-pins-bad clean
 
 floorplan: $(FLOW_DIR)/floorplan.stamp
 
@@ -89,6 +89,8 @@ signoff: synth final handoff
 	signoff run signoff/gtu.toml -D synth_dir=$(SYNTH_DIR) -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE_COMMAND) --no-print-directory own-checks || status=1; \
 	$(MAKE_COMMAND) --no-print-directory own-checks-selftest || status=1; \
+	$(MAKE_COMMAND) --no-print-directory abstract-pins || status=1; \
+	$(MAKE_COMMAND) --no-print-directory abstract-pins-bad || status=1; \
 	exit $$status
 
 # unconstrained endpoints, unmatched constraints, illegal macros, open supplies
@@ -318,6 +320,21 @@ power-breakdown-bad: $(POWER_DEF)
 	if wait $$second; then echo "power breakdown passed a layout without a cell"; exit 1; fi; \
 	grep "^MISS power_activity " $(POWER_BAD)/activity_SS.txt && \
 	grep "^MISS power_activity_names " $(POWER_BAD)/layout_SS.txt
+
+# The abstract's pins against release 1.1's committed abstract: they must be
+# equal, since the chip keeps its pins. A copy with one pin moved must fail.
+ABSTRACT_REFERENCE ?= d87104c
+abstract_reference = $(HANDOFF_DIR)/flow/gtu_reference.lef
+$(abstract_reference):
+	mkdir -p $(HANDOFF_DIR)/flow
+	git show $(ABSTRACT_REFERENCE):views/gtu.lef > $@
+abstract-pins: $(HANDOFF_DIR)/gtu.lef $(abstract_reference)
+	python3 scripts/abstract_pins.py $(abstract_reference) $(HANDOFF_DIR)/gtu.lef
+abstract-pins-bad: $(HANDOFF_DIR)/gtu.lef $(abstract_reference)
+	awk '!moved && /^ *RECT / { $$3 = sprintf("%.3f", $$3 + 0.096); $$5 = sprintf("%.3f", $$5 + 0.096); moved = 1 } \
+	  { print }' $(HANDOFF_DIR)/gtu.lef > $(HANDOFF_DIR)/flow/gtu_moved.lef
+	if python3 scripts/abstract_pins.py $(abstract_reference) $(HANDOFF_DIR)/flow/gtu_moved.lef; then \
+	  echo "pin comparison passed a moved pin"; exit 1; fi
 
 # Committed copies of the small views, which sign-off compares with each
 # build. After a change to the layout or the constraints, run this target and
