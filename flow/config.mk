@@ -24,10 +24,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The stock sizing runs first; POST_FLOORPLAN_TCL then swaps in the scan
-# flops and sizes the core again, so that 53% holds for the scan netlist.
+# flops and sets the locked outline, 267.84 x 133.92 um, which 53% of
+# release 1.0's scan netlist gave. Later netlists keep it, and the floorplan
+# reports the utilization that they reach in it.
 export CORE_UTILIZATION   = 53
 export CORE_ASPECT_RATIO  = 0.5
 export CORE_MARGIN        = 1.08
+export DIE_HEIGHT         = 133.92
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)floorplan.tcl
 
 export MIN_ROUTING_LAYER     = M2

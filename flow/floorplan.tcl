@@ -1,4 +1,4 @@
-# Scan flops, core size from the scan netlist, M7 reservation
+# Scan flops, the locked outline, M7 reservation
 
 source [file join [file dirname [info script]] scan_replace.tcl]
 
@@ -17,15 +17,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A 2:1 die, north and south the long edges, at CORE_UTILIZATION percent.
-# With margin m, the core is (2h - 2m) by (h - 2m) for a die height h.
-set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
+# A 2:1 die, north and south the long edges, with the locked outline's height
+# (DIE_HEIGHT). The margin m sets the core inside it.
 set margin $::env(CORE_MARGIN)
-set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
-set core_target [expr { ($cell_area + $macro_area) / $utilization }]
-set die_height [expr { (6 * $margin + sqrt(36 * $margin**2 - 8 * (4 * $margin**2 - $core_target))) / 4 }]
-set rows [expr { int(ceil(($die_height - 2 * $margin) / $row_height)) }]
-set die_height [expr { $rows * $row_height + 2 * $margin }]
+set die_height $::env(DIE_HEIGHT)
 set die_width [expr { 2 * $die_height }]
 set core_width [expr { $die_width - 2 * $margin }]
 set core_height [expr { $die_height - 2 * $margin }]

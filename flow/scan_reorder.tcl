@@ -28,7 +28,7 @@ proc ::net_driver_term { net } {
 }
 
 proc ::is_scan_repeater { inst } {
-  regexp {^(BUF|HB|INV)[^_]*_ASAP7} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINVDC)[^_]*_ASAP7} [[$inst getMaster] getName]
 }
 
 proc ::leaf_net { inst } {

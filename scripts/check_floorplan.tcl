@@ -322,7 +322,7 @@ foreach clock [all_clocks] {
 
 proc is_repeater { inst } {
   set master [[$inst getMaster] getName]
-  return [regexp {^(BUF|INV|HB)} $master]
+  return [regexp {^(BUF|INV|HB|CKINVDC)} $master]
 }
 # Next scan input, or the scan output port, fed by this net
 proc next_in_chain { net } {

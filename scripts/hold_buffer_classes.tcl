@@ -18,7 +18,7 @@ set hold_pattern {^hold[0-9]+$}
 # Buffers, delay cells and inverters pass a path on; repair after placement
 # leaves some scan inputs behind an inverter pair. Anything else ends a trace.
 proc is_repeater { inst } {
-  regexp {^(BUF|HB|INV)[^_]*_ASAP7} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINVDC)[^_]*_ASAP7} [[$inst getMaster] getName]
 }
 
 proc cell_area { inst } {

@@ -172,7 +172,7 @@ if { $annotated_pct < $annotated_min_pct } {
 # Hold buffers by path class, traced as the hold buffer check traces them:
 # back and forward through buffers, delay cells and inverters.
 proc repeater { inst } {
-  regexp {^(BUF|HB|INV)[^_]*_ASAP7} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINVDC)[^_]*_ASAP7} [[$inst getMaster] getName]
 }
 
 proc hold_source { inst } {
