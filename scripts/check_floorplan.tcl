@@ -43,11 +43,11 @@ proc config_value { name } {
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
-foreach vt {LVT SLVT} {
+foreach vt {RVT LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
     read_liberty $lib
   }
