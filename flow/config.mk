@@ -115,5 +115,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)../tools/route_repair.tcl
 export ROUTED_HOLD_MARGIN    = 12
 # at most this many clock sinks across an SRAM move to a leaf on their side
 export CLOCK_LEAF_MOVE       = 16
+# and a leaf takes them only while it keeps at most this many sinks
+export CLOCK_LEAF_SINKS      = 64
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_report.tcl

@@ -1,4 +1,4 @@
-# Pin sides: links north and south, trigger and AHB east, clocks and test west
+# Pin sides: links north and south, trigger and AHB east, clocks and test west; places locked
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,3 +41,7 @@ set_io_pin_constraint -pin_names [concat [port_names core_clk] [port_names fabri
   -region left:$clock_low-$clock_high
 set_io_pin_constraint -pin_names [concat [port_names *_rst_n] [port_names scan_*] [port_names test_mode]] \
   -region left:2.0-[format %.3f [expr { $die_height - 2.0 }]]
+
+# Every pin stays where releases 1.0 and 1.1 put it, since the chip's
+# abstract holds these places; the placer then has no pin left to move.
+source [file join [file dirname [info script]] pins_locked.tcl]

@@ -67,6 +67,13 @@ dict for { parent buffers } $leaves {
         if { $sibling eq $buffer || ($west_side && $x >= [$box xMin]) || (!$west_side && $x <= [$box xMax]) } {
           continue
         }
+        # A leaf that would grow past the tree's own cluster size gets none:
+        # moves from several leaves onto one gave it 86 sinks and put its
+        # registers 25 ps after the rest.
+        set sinks [llength [leaf_sinks [[$sibling findITerm Y] getNet]]]
+        if { $sinks + [llength $far] > $::env(CLOCK_LEAF_SINKS) } {
+          continue
+        }
         set distance [expr { abs($x - $far_x) + abs($y - $far_y) }]
         if { $distance < $best_distance } {
           set best $sibling
