@@ -10,3 +10,8 @@ unset_case_analysis [get_ports scan_en]
 # scan_en itself is a constant in both sign-off modes, so its own paths to the SE and clock gate
 # test-enable pins are never timed there. Here they would be timed at the functional period.
 set_false_path -from [get_ports scan_en]
+
+# Sign-off read the scan inputs' hold 18.7 ps worse than the routed flow did,
+# on paths into gated ingress registers, so repair sees them 20 ps earlier.
+set_input_delay {*}$core_outside -min -20 $core_scan_inputs
+set_input_delay {*}$fabric_outside -min -20 $fabric_scan_inputs
