@@ -57,27 +57,20 @@ dict for { parent buffers } $leaves {
         continue
       }
 
-      # Nearest sibling leaf on the far side that stays within the tree's own
-      # cluster size, else the far-side sibling with the fewest sinks. Moves
-      # from several leaves onto the nearest one gave it 86 sinks and put its
-      # registers 25 ps after the rest, and sinks left across the SRAM pair
-      # reached 94 ps of clock slew at TT.
+      # Nearest sibling leaf on the far side
       lassign [[[lindex $far 0] getInst] getLocation] far_x far_y
       set west_side [expr { $far_x < [$box xMin] }]
       set best ""
       set best_distance 1e12
-      set emptiest ""
-      set emptiest_sinks 1e12
       foreach sibling $buffers {
         lassign [$sibling getLocation] x y
         if { $sibling eq $buffer || ($west_side && $x >= [$box xMin]) || (!$west_side && $x <= [$box xMax]) } {
           continue
         }
+        # A leaf that would grow past the tree's own cluster size gets none:
+        # moves from several leaves onto one gave it 86 sinks and put its
+        # registers 25 ps after the rest.
         set sinks [llength [leaf_sinks [[$sibling findITerm Y] getNet]]]
-        if { $sinks < $emptiest_sinks } {
-          set emptiest $sibling
-          set emptiest_sinks $sinks
-        }
         if { $sinks + [llength $far] > $::env(CLOCK_LEAF_SINKS) } {
           continue
         }
@@ -86,9 +79,6 @@ dict for { parent buffers } $leaves {
           set best $sibling
           set best_distance $distance
         }
-      }
-      if { $best eq "" } {
-        set best $emptiest
       }
       if { $best eq "" } {
         continue
