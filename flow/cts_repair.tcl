@@ -63,6 +63,9 @@ utl::info FLW 977 "$added input ports buffered"
 estimate_parasitics -placement
 report_clock_figures $::env(REPORTS_DIR)/4_clock_tree_built.rpt
 
+# Leaves across an SRAM
+source [file join [file dirname [info script]] clock_split_leaves.tcl]
+
 # Scan order by leaf
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
