@@ -12,29 +12,35 @@ to the rules below.
 Outline
 -------
 
-The core is sized for 53% utilization of the netlist after scan replacement,
-counting standard cells and SRAMs. Taps add about 0.3 points. With a core
-margin ``m`` of 1.08 um and a die of height ``h`` and width ``2h``, the core is
-``(2h - 2m)`` by ``(h - 2m)``, so ``h`` is the positive root of
+The outline was sized for 53% utilization of release 1.0's netlist after scan
+replacement, counting standard cells and SRAMs. Taps add about 0.3 points.
+With a core margin ``m`` of 1.08 um and a die of height ``h`` and width
+``2h``, the core is ``(2h - 2m)`` by ``(h - 2m)``, so ``h`` is the positive
+root of
 
 .. math::
 
    (2h - 2m)(h - 2m) = \frac{A_\mathrm{cells} + A_\mathrm{SRAM}}{0.53}
 
-rounded up to a whole number of 0.27 um rows. ``flow/floorplan.tcl`` computes
-this after the scan flops are in, since they take a quarter more area than the
-plain flops, and prints the figures (message FLW-0910). For the netlist of
-this writing:
+rounded up to a whole number of 0.27 um rows. That gave a die of 267.84 x
+133.92 um, which the specification's limits lock. Later netlists keep it:
+``flow/floorplan.tcl`` sets the locked height (``DIE_HEIGHT``) after the scan
+flops are in, and prints the utilization that the netlist reaches in it
+(message FLW-0910):
 
-==================================== ===================
-Figure                               Value
-==================================== ===================
-standard cells after scan            14,074 um2
-16 SRAMs (8.36 x 33.6 um)            4,494 um2
-core                                 266.22 x 132.03 um
-die                                  268.38 x 134.19 um
-utilization at the floorplan         52.8% (53.1% with taps)
-==================================== ===================
+==================================== =================== ===================
+Figure                               Release 1.0 and 1.1 Release 1.2
+==================================== =================== ===================
+standard cells after scan            14,058 um2          13,777 um2
+16 SRAMs (8.36 x 33.6 um)            4,494 um2           4,494 um2
+core                                 265.68 x 131.76 um  265.68 x 131.76 um
+die                                  267.84 x 133.92 um  267.84 x 133.92 um
+utilization at the floorplan         53.00%              52.19%
+==================================== =================== ===================
+
+Release 1.2 gates the clocks of the link ingress buffer entries, which takes
+their enable multiplexers out of the netlist (see "Power plan" below), so its
+utilization in the locked outline is 0.81 points lower.
 
 SRAM field
 ----------
@@ -78,8 +84,13 @@ resets, ``scan_*``, test        west   M4    anywhere on the edge
 ``VDD``, ``VSS``                top    M9    the M9 straps
 =============================== ====== ===== ========================================
 
-Each link's 66 pins stay together in bit order. The placer chooses the exact
-places inside these regions.
+Each link's 66 pins stay together in bit order. For release 1.0 the pin
+placer chose the exact places inside these regions. The chip's abstract
+holds them, so from release 1.2 on every signal pin is placed where release
+1.1's abstract has it (``flow/pins_locked.tcl``, written from that abstract by
+``scripts/pin_places.py``), and the placer has none left to move. A new
+layout of the 1.2 netlist without that list moved 386 of the 1,280 signal
+pins within their regions.
 
 Routing layers
 --------------
@@ -171,11 +182,22 @@ results folder, one chain after another from ``scan_in`` to ``scan_out``, for
 the scan shift simulation.
 
 Once the clock tree stands, ``flow/scan_reorder.tcl`` orders each chain again
-by clock-tree leaf, so that neighbours in a chain share a leaf and its short
-Q-to-SI path sees no leaf-to-leaf skew. It keeps each chain's flops, its first
-and last flop and its clock, and rewrites ``scan_chains.txt``. This took the
-hold buffers on scan paths from 11,637 to about 9,000 (run record "Hold
-buffers by path class").
+by clock-tree leaf and clock arrival. A Q-to-SI path needs no hold buffer
+when the feeding flop's clock arrives no earlier than the capturing flop's,
+so within a leaf the flops follow each other from the latest clock to the
+earliest. The next leaf is the nearest one to the last flop, where every ps
+by which its latest clock comes after the last flop's counts as 5 um of
+extra distance (``SCAN_ORDER_SKEW_COST``). It keeps each chain's flops, its
+first and last flop and its clock, and rewrites ``scan_chains.txt``. Ordering
+by leaf alone took the hold buffers on scan paths from 11,637 to about 9,000
+(run record "Hold buffers by path class"). Ordering by arrival as well cut
+the links whose capture clock comes later by more than 1 ps from 2,311 to
+688 (run layout-1.2-vt, message FLW-0994).
+
+Synthesis also turns register enables into clock gates (see "Power plan"
+below). Their test enable is tied low in the netlist, and
+``flow/scan_replace.tcl`` connects it to ``scan_en``, as the RTL's own gates
+are, so that every register clocks while the chains shift.
 
 ``scan_en`` then gets its own buffer tree (``flow/scan_enable.tcl``): enable
 pins are split in halves by location until each group has at most 24, each
@@ -201,13 +223,79 @@ The tree builder clusters sinks by distance and does not see the SRAMs, so
 some leaves have sinks on both sides of an SRAM pair. Their wire runs across
 the pair and back, and on one of them the far sinks reached 60.4 ps of clock
 slew at TT, over sign-off's 60 ps. A larger leaf buffer did not help, since
-the wire sets that slew. Right after detailed routing,
-``flow/route_repair_clock.tcl`` therefore moves the sinks that lie across an
-SRAM from their leaf buffer, at most 16 for one leaf, to the nearest leaf of
-the same parent net on their side, and routes the changed leaves again. On
-the release layout it moved 100 sinks on 59 leaf nets, and the worst TT clock
-slew fell to 55.9 ps with the tree's skew and insertion delay unchanged (run
-record "Clock slew across an SRAM pair").
+the wire sets that slew. Release 1.0 therefore moved such sinks, right after
+detailed routing (``flow/route_repair_clock.tcl``), at most 16 for one leaf,
+to the nearest leaf of the same parent net on their side (run record "Clock
+slew across an SRAM pair").
+
+On the release 1.2 layout those moves piled sinks onto a few leaves: one
+took 86 and its registers came 25 ps after the rest, and with a cap of 64
+sinks a leaf 14 of bank 11's write registers stayed across their pair and
+reached 94.2 ps at TT. Since release 1.2 the split is made once the tree
+stands, in ``flow/clock_split_leaves.tcl`` from the tree's repair hook: the
+registers across a macro from their leaf buffer get a leaf buffer of their
+own, a copy of theirs on the same parent net at their centre, and repair and
+legalization follow. On the release 1.2 layout it gave 40 new leaves to 170
+registers, and the routed clean-up, which stays with its cap
+(``CLOCK_LEAF_SINKS``), found nothing left to move.
+
+Power plan
+----------
+
+Release 1.2 lays out the 1.1 RTL again to cut power and area. The power
+breakdown of release 1.1 (run record "Power breakdown of release 1.1")
+ranked the parts by what they draw at SS: SRAM clock pins 17.2 mW, flop clock
+pins 13.5 mW, combinational logic 5.5 mW, clock tree 5.3 mW, LVT leakage
+1.4 mW and hold buffers 0.2 mW, beside the specification's 24 mW for the
+SRAM banks. The SRAM clocks are already gated to accesses, so the levers
+were, in that order, the flop clock pins, the threshold voltage and hold.
+
+Clock gates. 13,000 flops were clocked every cycle, and 6,826 of them were
+enable registers whose outputs changed in under 1% of the workload's cycles.
+Synthesis turns the enables of the link ingress buffer entries (3,072 bits,
+16 links) into 384 ICGx1 clock gates, in addition to the RTL's 149 gates. Each
+entry is written only when the link hands it an event, and these bits gave
+2.52 mW of the 4.7 mW that gating every enable saved. Gating every enable of
+eight bits or more (859 gates, 6,723 bits) took out so many multiplexers that
+the netlist filled the locked outline to 51.1%, more than a point under the
+53% that the outline was sized for, so the gates stay on the entries. The
+tree builder balances the gated branches with the rest. A gate must stay on
+the leaf where the tree builder hung it, since the branch behind it is built
+for that arrival, so ``flow/route_repair_clock.tcl`` moves only register clock
+pins across an SRAM.
+
+Threshold voltage. The flops, taps, fill and clock tree stay LVT, so the
+tree's insertion delay and skew are those of the LVT plan, and SLVT is used
+only where setup repair needs it. RVT cells leak a sixth to a seventh of
+their LVT twins at SS. The flow loads the RVT libraries, and after the tree's
+repair ``repair_timing -recover_power`` gives every path's setup slack beyond
+10 ps (``RECOVER_SETUP_MARGIN``, on placement estimates) to RVT and smaller
+cells. Repair on global routes then takes back what the routes need. In the
+release 1.2 layout 76.8% of the 96,908 logic cells and 15,755 of the 17,748
+flops are RVT, and 7.8% of the cells SLVT. The RVT XOR2 and XNOR2
+cells are barred, since the fast RVT library has no A-to-Y arc for them and
+hold through them would go untimed at FF.
+
+Hold. On release 1.1 the flow's extracted hold slack read 3.6 ps above
+sign-off's on the worst path, so repair aims 8 ps past zero
+(``HOLD_SLACK_MARGIN``): that difference and 4.4 ps of guard for the chip's
+flat timing. Input paths from the scan ports read 9.4 ps worse at sign-off
+than in the flow's extraction, so the last repair on the extracted layout
+aims at 12 ps (``ROUTED_HOLD_MARGIN``), and the flow's constraints take the
+scan inputs' hold 20 ps earlier still, since sign-off read those paths into
+gated registers 18.7 ps worse. With the chains ordered by arrival, the hold
+buffers fell from 12,813 to 1,517. Of these, 84 drive another hold buffer
+(80 chains of two or three), where one delay cell could serve; at this count
+that was not taken further (``scripts/hold_chains.py``).
+
+SRAM clock offset. The gated registers sit behind one more cell, which
+moved the tree and left the root net's nearest pin beyond 80 um of the SRAM
+banks' centre, so the SRAM clock tap may now hang up to 130 um away
+(``SRAM_CLOCK_RADIUS``). The branch reached the planned offset without the
+6 ps of extra aim that the 1.1 tree needed, so ``SRAM_CLOCK_OFFSET`` is 30 ps.
+The leaves split across the SRAMs afterwards (see above) made the registers'
+mean earlier, and in the release 1.2 layout the SRAM pins come 19.6 ps before
+it at SS.
 
 Spare cells
 -----------
@@ -326,12 +414,14 @@ it. Like every SDFH, it has only an inverted output. No spare flop has an
 asynchronous clear, so a register that needs one takes a synchronous clear
 from a spare NOR2 or AND2 in front of ``D``.
 
-Release 1.1 made the first such ECO. ``flow/eco_trigger_count.txt`` lists
-each connection as cell, pin and net, and ``flow/eco.tcl`` applies the list to
-the routed database and routes the touched nets again on M2 to M6 (run
-record "Release 1.1 ECO"). It took 15 cells of group 3_0 and 3 of group 4_0.
-The used cells keep their ``spare_`` names, so the hold-buffer and SLVT
-checks still leave them out of their bases, 18 of about 110,700 logic cells.
+Release 1.1 made the first such ECO. Its patch lists each connection as cell,
+pin and net, and ``flow/eco.tcl`` applies the list to the routed database and
+routes the touched nets again on M2 to M6 (run record "Release 1.1 ECO"). It
+took 15 cells of group 3_0 and 3 of group 4_0. The used cells keep their
+``spare_`` names, so the hold-buffer and SLVT checks still leave them out of
+their bases. Release 1.2 is a new layout of the 1.1 RTL, with the same 28
+groups placed again and all spares free. The next metal-only change starts
+from its routed database with ``make eco ECO_PATCH=FILE``.
 
 Checks
 ------

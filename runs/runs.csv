@@ -57,3 +57,13 @@ signoff-1.1,1.1 ECO on release 1.0's layout,signoff,55.3,0,12.0,107,0,16068,,rel
 release-1.1,1.1 ECO on release 1.0's layout,signoff,55.3,0,12.0,107,0,16068,,release_1_1.rst,"make signoff SIGNOFF_ARGS=--release on a clean checkout of d87104c; SIGNOFF PASS with nothing open, frozen passed; every own check and the ECO record; handoff-check passed and handoff-check-bad failed as it must"
 own-selftest-1.1,1.1 ECO on release 1.0's layout,checks,,,,,,,,eco_1_1.rst,make own-checks-selftest on the eco-1.1 build with sign-off parasitics of the ECO layout; all 12 bad inputs missed as they must
 power-1.1,1.1 ECO on release 1.0's layout,power,,,,,,,,power_1_1.rst,"power breakdown of the release-1.1 layout on its sign-off workload and parasitics, SS and TT on one thread each, scripts at 03d5481: 69.34 mW at SS against sign-off's 69.36 (24.0 of it the specification's SRAM estimate), 73.57 mW at TT; power-breakdown-bad failed on a workload cut short and on a layout without a hold buffer, as it must"
+layout-1.2-vt,1.1 RTL; RVT and power recovery,signoff,33.3,0,7.9,85,,15359,,power_1_2.rst,"the 1.1 netlist with RVT among the libraries, recovery after the tree's repair at 10 ps, hold margin 8 ps, scan order by clock arrival; sign-off slack and power only: 67.25 mW, 1,945 hold buffers, SLVT 6.4%; gates none"
+layout-1.2-gates,1.1 RTL; every enable gated,signoff,,,,34,,14660,,power_1_2.rst,"859 gates from synthesis; sign-off power only: 62.44 mW; own clock report skew 87.0 ps at SS, over 80 (gates moved across an SRAM by the routed leaf clean-up); die 262.98 x 131.49 um from sizing for 53% (found later)"
+layout-1.2-nobank,1.1 RTL; gates without the SRAM write registers,route,18.8,0,8.1,19,,15020,,power_1_2.rst,"flow figures only: the SRAM branch reached no offset (+5.6 ps after the register mean), 4,079 hold buffers; dropped"
+layout-1.2-leaf,1.1 RTL; every enable gated,signoff,,,-0.56,34,,14742,,power_1_2.rst,"only register pins move across an SRAM: own skew 76.8 ps, insertion 319.8 ps; sign-off hold missed by 0.56 ps at SS on scan_in[12] to an ingress scan input (setup met); die still 262.98 x 131.49"
+layout-1.2-outline,1.1 RTL; every enable gated,route,31.0,0,12.1,34,,14690,,power_1_2.rst,"SRAM aim 30 ps and routed hold margin 12 ps; own skew 57.2 ps; abstract 262.98 x 131.49 um, 1,280 pins moved against 1.1's: whole sign-off stopped"
+layout-1.2-entries,1.1 RTL; ingress buffer entries gated,route,29.5,0,14.4,4,,15111,,power_1_2.rst,"384 gates, locked outline at 52.19%; 3,220 hold buffers; the pin placer moved 386 of 1,280 pins: stopped"
+layout-1.2-pins,1.1 RTL; ingress buffer entries gated,route,37.9,0,12.1,231,,15002,,power_1_2.rst,"pins locked at 1.1's places; one clock leaf took 86 sinks from the routed clean-up and the flow read 73.1 ps of skew over flops and SRAM pins; leaves capped at 64 sinks: 59.4 ps"
+signoff-1.2a,1.1 RTL; ingress buffer entries gated,signoff,,,,,0,15071,,power_1_2.rst,"whole sign-off on the layout of f8bc3de (scan inputs 20 ps earlier in the flow): every check passed but clocks, 14 register clock pins over 60 ps at TT (94.2 ps, bank 11 write registers); power 64.54 mW by its instance table; stopped before faults and record"
+layout-1.2-fallback,1.1 RTL; ingress buffer entries gated,route,31.0,0,13.7,,,15070,,power_1_2.rst,"far sinks to the emptiest or the nearest full leaf: 48 register clock pins over 60 ps at TT (78.1 ps), OpenSTA on the hand-off's TT SPEF; reverted"
+layout-1.2,1.1 RTL; ingress buffer entries gated,route,40.4,0,12.1,511,,15055,,power_1_2.rst,"leaves split across an SRAM after the tree (170 registers, 40 leaves): TT clock slew 48.7 ps worst, none over 60; flow skew 48.0 ps; 1,517 hold buffers"

@@ -1,0 +1,199 @@
+Release 1.2 power recovery
+==========================
+
+Release 1.2 lays out the 1.1 RTL again with a power plan. Its targets are at
+most 65.9 mW on the sign-off workload at SS (5% below release 1.1's
+69.36 mW), leakage at SS at most half of 1.1's 3.54 mW, and at most 6,400
+hold buffers, with every other target still met. The breakdown of release
+1.1 (run record "Power breakdown of release 1.1") ranked the parts by what
+they draw at SS, and the work followed that order:
+
+==================================== ======= ============================================
+Part                                 mW      Lever
+==================================== ======= ============================================
+SRAM banks, specification estimate   24.00   none in the layout
+SRAM clock pins                      17.17   none: already gated to reads and writes
+flop clock pins                      13.53   clock gates on register enables
+combinational logic                  5.49    RVT and smaller cells
+clock tree buffers and inverters     5.29    tree kept, for skew and insertion
+LVT leakage of the standard cells    1.36    RVT
+hold buffers                         0.19    hold margin and scan order
+==================================== ======= ============================================
+
+The leakage target cannot be met by the layout. Of 1.1's 3.54 mW of leakage,
+2.06 mW is the SRAM view's own (128.9 uW a bank), which no layout changes,
+and half of 3.54 mW is 1.77 mW. Only the standard cells' part (1.47 mW) is
+within reach of the levers.
+
+Runs
+----
+
+Each run laid out the design from the floorplan on 8 threads and took 10 to
+12 minutes to GDS. Sign-off figures come from ``signoff run --only`` on the
+run's layout; the clock figures come from the own clock report on the
+hand-off's parasitics, which equal sign-off's.
+
+``layout-1.2-vt``: the 1.1 netlist, with RVT among the libraries, power
+recovery after the tree's repair with 10 ps of setup in hand, hold margin
+8 ps, and the scan chains ordered by clock arrival. The floorplan's own
+repair already moved 78,192 cells to RVT, since paths without wires have
+slack to spare. Global routing then read -27.3 ps, and repair on the routed
+layout brought the flow's setup back to +26.2 ps. Sign-off: 67.25 mW,
+setup +33.3 ps, hold +7.9 ps, 1,945 hold buffers. Leakage fell to
+3.07 mW, of which the standard cells drew 1.00 mW: SLVT 0.62, LVT 0.24 and
+RVT 0.14 mW. Setup repair had put 6,581 cells on SLVT (6.4%), against 1,472
+in 1.1, and each of them leaks about ten times an LVT cell. The flops' clock
+pins, 13.43 mW, were almost untouched, so this lever alone misses the power
+target by 1.35 mW.
+
+``layout-1.2-gates``: synthesis turns every register enable of eight bits
+or more into an ICGx1 gate (859 gates, 6,723 bits, 448 of them keeping their
+multiplexer as well), and the scan step opens the gates on ``scan_en``. The
+netlist fell from 88,376 to 78,720 cells, and eqcheck proved it equal to the
+RTL. Sign-off: 62.44 mW. The core flops' clock skew came to 87.0 ps at SS,
+over the 80 ps limit. Two gated branches in the SRAM channels reached their
+registers 38.5 and 21.4 ps later than the tree had planned: the routed
+clean-up of ``flow/route_repair_clock.tcl`` had moved their gates, as sinks
+across an SRAM, to another leaf, which put a leaf buffer and the gate behind
+a second leaf. The router's own clock repair on the routed layout
+(``repair_clock_tree``) took its measure of the skew from 105.3 to 96.7 ps
+only, and was dropped.
+
+``layout-1.2-nobank``: the same gates without the SRAM banks' write
+registers. The tree came out about 12 ps faster, too fast for the SRAM
+branch: even on the root net the SRAM pins came 5.6 ps after the register
+mean instead of 30 ps before it, and hold repair put in 4,079 buffers,
+mostly in front of the SRAM inputs. Dropped.
+
+``layout-1.2-leaf``: all gates, and ``flow/route_repair_clock.tcl`` moves
+register clock pins only. Own clock report: skew 76.8 ps, insertion 319.8
+ps, SRAM pins 36.3 ps before the register mean. The tree now gives the SRAM
+branch the offset it aims at, without the 6 ps that routing used to take
+back, so the aim went from 36 to 30 ps. Sign-off missed hold by 0.56 ps at SS
+on one path, ``scan_in[12]`` to ``g_link[11].u_ingress.port_word[51]``'s
+scan input, which the flow's extraction read at +8.85 ps: sign-off reads
+the scan input ports' paths 9.4 ps worse, against 3.6 ps on the worst
+internal path of 1.1. The routed repair's margin went to 12 ps.
+
+``layout-1.2-outline``: the configuration of ``layout-1.2-leaf`` with the
+SRAM aim of 30 ps and a routed hold margin of 12 ps, started as the whole
+sign-off. Its abstract came out 262.98 x 131.49 um, against the locked
+267.84 x 133.92 um, and the new pin comparison found 1,280 of 1,282 pins
+moved, so the run was stopped. The floorplan script had sized the core for
+53% of the netlist at hand, and gating had taken 804 um2 of multiplexers out
+of it at synthesis. All the gated layouts above had that smaller die. The
+floorplan now sets the locked outline for every netlist and reports the
+utilization in it. With every enable gated that is 51.1%, more than the one
+point under 53% that the floorplan checks allow.
+
+By the gated run's workload, the ingress buffer entries gave 2.52 mW of the
+flops' clock pin savings, on 3,072 of the 6,723 gated bits, and the next
+groups far less per bit (SRAM write bits 0.60 mW on 1,024, entry times
+0.37 mW on 640). Gating the entries alone takes 337 um2 out at synthesis
+(16,851 against 17,188 um2), and gating the next three groups as well
+511 um2 (51.5% in the outline). The gates stay on the entries.
+
+``layout-1.2-entries``: the 384 gates on the ingress buffer entries, in the
+locked outline at 52.19%. The flow read +29.5 ps of setup and +14.4 ps of
+hold, with 3,220 hold buffers and 4 gcell edges over capacity. But the pin
+placer had put 386 of the 1,280 signal pins elsewhere than release 1.1, which
+the chip's abstract does not allow, so every signal pin is now placed from
+1.1's abstract (``flow/pins_locked.tcl``).
+
+``layout-1.2-pins``: with the pins locked, the routed clean-up of clock
+leaves moved 119 sinks across the SRAMs and gave one leaf 86 of them, so
+bank 11's write registers came 25 ps after the rest, and the flow read
+73.1 ps of skew over flops and SRAM pins. A leaf now takes moved sinks only
+while it keeps at most 64 (``CLOCK_LEAF_SINKS``), and the same layout read
+59.4 ps.
+
+``signoff-1.2a``: the whole sign-off of that layout, after the scan inputs'
+hold had missed once more in a first whole run (-6.6 ps at FF on
+``scan_in[1]`` into a gated ingress register, where the routed flow read
++12.1 ps; the flow's constraints now take those inputs 20 ps earlier). Every
+check passed but ``clocks``: 14 write registers of bank 11 had 94.2 ps of
+clock slew at TT, over the 60 ps limit, since the capped clean-up had left
+them across their SRAM pair from their leaf. Power was 64.54 mW by the
+instance table of its power check (40.54 mW and the 24 mW estimate), with
+3.05 mW of leakage. The run was stopped before its fault and record checks.
+
+``layout-1.2-fallback``: far sinks sent to the emptiest far-side leaf, or
+to the nearest even when full. Both put 48 register clock pins over 60 ps at
+TT (78.1 ps worst, OpenSTA on the hand-off's TT SPEF), so the clean-up went
+back to the cap alone.
+
+``layout-1.2``: the release configuration. Once the tree stands, the
+registers across a macro from their leaf buffer get a copy of that buffer on
+the same parent net (``flow/clock_split_leaves.tcl``): 170 registers, 40 new
+leaves, and the routed clean-up moves none. The worst register clock slew
+at TT fell to 48.7 ps with none over 60, and the flow read +40.4 ps of setup,
++12.1 ps of hold, 1,517 hold buffers and 48.0 ps of skew over flops and SRAM
+pins. Global routing left 511 gcell edges over their adjusted capacity, all
+with free tracks; detailed routing closed. Its figures are those of the whole
+sign-off ``signoff-1.2`` below.
+
+Gains by lever
+--------------
+
+At global route the flow estimates power on the placed netlist with release
+1.1's workload activity, one pin at a time, and the 24 mW SRAM estimate
+added. The activity belongs to the 1.1 netlist, so the gated registers'
+clock pins still toggle every cycle there, and the new gates and their
+buffers only add clock power. The gates' gain shows only at sign-off, whose
+workload runs on the new netlist.
+
+============================ ============= =========== ============== =========
+Layout                       Global route  Leakage at  Sign-off, SS   Hold
+                             estimate (mW) GR (mW)     (mW)           buffers
+============================ ============= =========== ============== =========
+release 1.1                  70.0          3.54        69.36          12,813
+``layout-1.2-vt``            67.0          2.93        67.25          1,945
+``layout-1.2`` (with gates)  68.3          2.90        64.80          1,517
+============================ ============= =========== ============== =========
+
+The global route figures for 1.2 come from the current flow on the 1.1
+netlist (for the first lever) and from ``layout-1.2``; ``layout-1.2-vt``'s
+sign-off figure is that of the first attempt above, whose routed hold margin
+was 8 ps and SRAM aim 36 ps. ``layout-1.2``'s sign-off figure is the sum of
+the instance table of ``signoff-1.2``'s power check and the 24 mW estimate.
+
+Hold buffers by class
+---------------------
+
+By the classes of the run record "Hold buffers by path class", as the power
+breakdown traces them:
+
+================== ============= =============
+Class              Release 1.1   ``layout-1.2``
+================== ============= =============
+scan shift         8,643         462
+link input         122           3
+SRAM read data     0             0
+other functional   4,048         1,052
+total              12,813        1,517
+================== ============= =============
+
+Power at TT
+-----------
+
+``make power-breakdown``'s TT pass on ``layout-1.2`` with ``signoff-1.2``'s
+workload and parasitics (mW):
+
+===================================== ============= =============
+Group                                 Release 1.1   ``layout-1.2``
+===================================== ============= =============
+clock tree buffers and inverters      6.714         6.438
+clock gates                           0.165         0.495
+flop clock pins                       16.373        12.347
+SRAM clock pins                       17.172        17.172
+registers, past the clock pin         1.203         1.160
+combinational logic                   5.612         5.247
+hold buffers                          0.178         0.027
+SRAM macros, Liberty, past the clock  2.150         2.150
+spare cells                           0.003         0.002
+SRAM banks, specification             24.000        24.000
+total                                 73.571        69.038
+===================================== ============= =============
+
+The 384 new gates cost 0.33 mW of their own and took 4.0 mW off the flops'
+clock pins.
