@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Kniphofia-GTU is delivered as one flat ASAP7 block of 267.84 x 133.92 um,
-routed on M1 to M7 with its power mesh on M8 and M9. It holds about 111,000
+routed on M1 to M7 with its power mesh on M8 and M9. It holds about 100,000
 standard cells and 16 ``fakeregfile_128x64`` SRAMs, and takes two
 asynchronous clocks, ``core_clk`` at 1 GHz and ``fabric_clk`` at 500 MHz.
 These notes give the chip team what it needs to place, route and time the
@@ -10,21 +10,19 @@ block. The port behaviour is in the Kniphofia-GTU interface document, the
 constraints in Timing constraints, and the floorplan in Floorplan, power grid
 and scan.
 
-The views described here are those of Release 1.1 (README, section Release
-1.1), a metal-only ECO on release 1.0's layout that makes ``TRIGGER_COUNT``
-saturate (see Release 1.1: metal-only ECO). Run ``release-1.1`` built them
-from nothing on a clean checkout of the release commit, and its whole
-sign-off passed with the release bars, with 55.3 ps of setup slack at SS and
-12.0 ps of hold slack. Every figure below comes from that run unless it names
-another.
+The views described here are those of release 1.2, a new layout of the 1.1
+RTL with a power plan (see Release 1.2: new layout with a power plan). The
+whole sign-off ``signoff-1.2`` passed on them, with 47.8 ps of setup slack at
+SS and 0.7 ps of hold slack at FF, but the release run on a clean checkout
+has not been made (README, section Release 1.2). Release 1.1's views
+(README, section Release 1.1) stay the signed-off release's. Figures below
+name their run.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
-layout of the ECO folder (``ECO_DIR``, ``build/eco`` by default), which holds
-release 1.0's layout from the flow folder (``build/flow``) with the 1.1 ECO
-applied.
+layout of the flow folder (``FLOW_DIR``, ``build/flow`` by default).
 
 ============================ ==================================================
 File                         Content
@@ -258,31 +256,32 @@ the latest minus the earliest, and the offset a group's mean minus the core
 flops' mean. The port group holds every ``core_clk`` register with a path
 from or to a ``link*`` or ``trig_*`` port, and ``ahb_port`` the
 ``fabric_clk`` registers on the AHB ports. This excerpt is from the hand-off
-of run ``release-1.1`` (ps). The ``shift`` rows equal the ``func`` ones,
-since both modes share the tree:
+of run ``signoff-1.2`` (ps), with release 1.1's figures beside it. The
+``shift`` rows equal the ``func`` ones, since both modes share the tree:
 
-====== ============ ====== ======== ======= ======= ====== ======
-Corner Group        Sinks  Earliest Latest  Mean    Skew   Offset
-====== ============ ====== ======== ======= ======= ====== ======
-SS     SRAM pins    32     266.7    276.5   271.0   9.8    -27.7
-SS     port         1,105  278.7    321.5   288.5   42.8   -10.2
-SS     core flops   15,220 273.9    338.6   298.7   64.7
-SS     all core_clk 16,357 266.7    338.6   298.0   71.9
-SS     fabric_clk   1,423  257.9    292.3   279.3   34.4
-FF     SRAM pins    32     161.9    178.5   170.7   16.6   -28.6
-FF     port         1,105  178.9    217.1   192.5   38.2   -6.8
-FF     core flops   15,220 171.4    236.2   199.3   64.8
-FF     all core_clk 16,357 161.9    236.2   198.8   74.3
-FF     fabric_clk   1,423  169.0    189.0   180.3   20.0
-====== ============ ====== ======== ======= ======= ====== ======
+====== ============ ====== ======== ======= ======= ====== ====== =========
+Corner Group        Sinks  Earliest Latest  Mean    Skew   Offset Skew 1.1
+====== ============ ====== ======== ======= ======= ====== ====== =========
+SS     SRAM pins    32     257.2    274.7   267.0   17.5   -19.6  9.8
+SS     port         1,105  266.9    303.7   276.5   36.8   -10.1  42.8
+SS     core flops   15,220 259.3    313.3   286.6   54.0          64.7
+SS     all core_clk 16,357 257.2    313.3   285.9   56.1          71.9
+SS     fabric_clk   1,423  271.8    286.7   278.3   14.9          34.4
+FF     SRAM pins    32     157.7    179.5   170.4   21.8   -17.5  16.6
+FF     port         1,105  169.2    203.4   181.2   34.2   -6.7   38.2
+FF     core flops   15,220 167.0    216.3   187.9   49.3          64.8
+FF     all core_clk 16,357 157.7    216.3   187.5   58.6          74.3
+FF     fabric_clk   1,423  174.7    188.4   180.8   13.7          20.0
+====== ============ ====== ======== ======= ======= ====== ====== =========
 
-The SRAM pins lie 27.7 ps (SS) and 28.6 ps (FF) before the core flops, a
-little short of the planned 30 ps. The skew over all ``core_clk`` sinks is
-within the specification's 80 ps at both corners, and the insertion delay
-within its 350 ps at SS. Since release 1.1 the hand-off's SPEF is the one
+The SRAM pins lie 19.6 ps (SS) and 17.5 ps (FF) before the core flops,
+against the planned 30 ps (release 1.1: 27.7 and 28.6): the leaves split
+across the SRAMs after the SRAM branch was tuned made the registers' mean
+earlier. The skew over all ``core_clk`` sinks is within the specification's
+80 ps at both corners, and the insertion delay within its 350 ps at SS:
+313.3 ps, where release 1.1 had 338.6 ps. The hand-off's SPEF is the one
 that sign-off extracts, so these are also the own clock check's figures
-(README). Release 1.0's hand-off report, on the router's extraction, read
-69.1 ps of skew and 332.6 ps of insertion at SS.
+(README).
 
 M7 reservation
 --------------
@@ -317,12 +316,12 @@ obstructed in the abstract.
 
 The specification allows 2% of static drop per rail at SS (12.6 mV at
 0.63 V), with each SRAM bank at 1.5 mW. The drops of the chip and the block
-add, so this limit is split between them. Run ``release-1.0`` measured
-1.42% on ``VDD`` (8.95 mV, worst at a clock buffer near the SRAM field,
-``clkbuf_1_0__f_core_clk``) and 1.22% on ``VSS``, with ideal supplies at the
-block's M9 pins and 69.4 mW on the testbench's workload. That leaves the chip
-0.58% on ``VDD`` and 0.78% on ``VSS`` for its own grid and bumps, up to the
-block's pins.
+add, so this limit is split between them. Run ``signoff-1.2`` measured
+1.34% on ``VDD`` (8.44 mV, worst at SRAM bank 9) and 1.15% on ``VSS`` (at a
+clock leaf buffer), with ideal supplies at the block's M9 pins and 64.8 mW on
+the testbench's workload. That leaves the chip 0.66% on ``VDD`` and 0.85% on
+``VSS`` for its own grid and bumps, up to the block's pins. Release 1.1
+(run ``release-1.0``'s layout) measured 1.42% and 1.22% at 69.4 mW.
 
 Reset
 -----
@@ -390,6 +389,78 @@ by nothing and sit on no scan chain, so a chip-level timing run lists their
 28 clock pins as unclocked, as expected. Floorplan, power grid and scan,
 section Spare cells, gives the group content, the naming and how an ECO uses
 them.
+
+Release 1.2: new layout with a power plan
+-----------------------------------------
+
+Release 1.2 lays out the 1.1 RTL again, on every mask, to cut power. The
+function, the outline and the 1,280 signal pins are release 1.1's: the pins
+are placed from 1.1's abstract, and ``make signoff`` compares every pin of
+the new abstract with it. What changed inside (Floorplan, power grid and
+scan, section Power plan):
+
+* synthesis gates the clocks of the link ingress buffer entries (384 ICGx1
+  gates, opened by ``scan_en`` in shift mode);
+* about four in five logic cells are RVT, and the flops, taps, fill and clock
+  tree stay LVT;
+* hold is repaired to a measured margin, and the scan chains are ordered by
+  clock arrival, so the hold buffers fell from 12,813 to 1,517;
+* the 28 spare cell groups are placed again, with all their cells free.
+
+Power for the chip's budget, on the sign-off workload with sign-off's
+parasitics (``make power-breakdown``, run record "Release 1.2 power
+recovery"):
+
+=========== ============= =============
+Corner      Release 1.2   Release 1.1
+=========== ============= =============
+SS          64.80 mW         69.34 mW
+TT          69.04 mW         73.57 mW
+=========== ============= =============
+
+Both include the specification's 1.5 mW for each SRAM bank (24 mW), and the
+SRAM figures are estimates from a typical-only view.
+
+What the chip must read again for release 1.2:
+
+=================================== =============================================
+View                                Release 1.2
+=================================== =============================================
+``gtu.gds``                         new: every layer
+``gtu.lef``                         new obstructions; pins, size and pin order
+                                    equal to 1.1's
+``gtu.v``                           new netlist, with the added clock gates
+``gtu_<corner>.spef``               new
+``gtu_<mode>_<corner>.lib``         new
+``gtu_clock_report.txt``            new (section Clocks)
+``gtu_scan_chains.txt``             new: chains ordered by clock arrival, each
+                                    chain with the same ports and clock
+``gtu_func.sdc``, ``gtu_shift.sdc`` unchanged
+=================================== =============================================
+
+Boundary slack of each interface in ``func`` (``make boundary-slack``), the
+worst over its ports, in ps, from sign-off's parasitics in OpenSTA, with
+release 1.1's figures from the same table below (section Timer correlation
+and boundary slack):
+
+============= ============= ============= ============ ============
+Interface     SS setup,     SS setup,     FF hold,     FF hold,
+              1.2           1.1           1.2          1.1
+============= ============= ============= ============ ============
+link inputs   133.1         90.8          0.7          21.9
+link outputs  129.2         143.2         78.7         64.1
+trigger word  69.6          119.5         85.5         82.0
+AHB inputs    207.8         415.4         22.2         23.6
+AHB outputs   271.0         489.8         69.1         53.1
+============= ============= ============= ============ ============
+
+The link inputs keep only 0.7 ps of hold at FF, where release 1.1 had
+21.9 ps: the flow read these paths about 11 ps better than sign-off, and
+repaired them to its own 12 ps. The hand-off's FF timing session reads them
+at -0.1 ps, so the chip's timer may report a hold miss of 0.1 ps at a link
+input against the models. Sign-off's own reading is +0.7 ps. The trigger word
+lost 49.9 ps of setup at SS, to 69.6 ps, and the AHB ports about half of
+their slack, which the port budgets still cover.
 
 Release 1.1: metal-only ECO
 ---------------------------

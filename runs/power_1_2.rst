@@ -197,3 +197,80 @@ total                                 73.571        69.038
 
 The 384 new gates cost 0.33 mW of their own and took 4.0 mW off the flops'
 clock pins.
+
+Sign-off of the 1.2 layout
+--------------------------
+
+Run ``signoff-1.2`` ran ``make signoff`` in a worktree of the project with an
+empty home, on the build of commit 040a760 (an empty ``build/`` started at
+f8bc3de, and the later commits' stages were rebuilt from the clock tree on).
+The sign-off command ended in SIGNOFF PASS with 30 checks passed and wrote
+``runs/signoff.csv``::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  faults       7 of 7 items passed
+    SIGNOFF PASS gtu: 30 passed; not applicable: frozen, antenna, levels, record
+
+======================================== ============== ==============
+Figure                                   ``signoff-1.2`` ``release-1.1``
+======================================== ============== ==============
+power on the workload at SS              64.80 mW       69.36 mW
+internal, switching, leakage             30.71, 6.94,   34.34, 7.48,
+                                         3.15 mW        3.54 mW
+sign-off's clock group                   5.58 mW        5.44 mW
+sign-off's sequential group              10.87 mW       14.89 mW
+sign-off's combinational group           5.01 mW        5.70 mW
+setup slack, worst (SS)                  +47.8 ps       +55.3 ps
+hold slack, worst                        +0.7 ps (FF)   +12.0 ps (SS)
+clock slew at TT, worst                  48.7 ps        55.9 ps
+static IR drop, VDD and VSS              1.34 %, 1.15 % 1.42 %, 1.22 %
+synthesis cells, placed cells            84,563, 98,504 88,376, 112,302
+cell area                                15,066.9 um2   16,067.5 um2
+wire length                              1,079,484 um   1,043,917 um
+hold buffers, area share                 1,517, 0.60 %  12,813, 4.98 %
+SLVT share                               7.8 %          1.3 %
+======================================== ============== ==============
+
+The power target (65.9 mW) is met by 1.10 mW and the hold-buffer target
+(6,400) by 4,883 buffers. The leakage target (1.77 mW) is missed: 2.06 mW is
+the SRAM view's own, and the standard cells leak 1.08 mW (1.47 mW in 1.1),
+0.66 mW of it in the 7,519 SLVT cells that setup repair chose. Three layouts
+with the levers tried here gave 3.07 (``layout-1.2-vt``), 3.05
+(``signoff-1.2a``) and 3.15 mW; none can go under the SRAM's 2.06 mW.
+
+The worst hold is 0.7 ps at FF on ``link2_data[47]`` into its port register.
+The flow read the link inputs about 11 ps better than sign-off, as it had the
+scan inputs, and repaired them to its 12 ps; taking them earlier in the
+flow's constraints is the fix for the next layout.
+
+Own checks
+~~~~~~~~~~
+
+After the sign-off command the same ``make signoff`` ran the project's own
+checks::
+
+    reset_unknown_outputs: passed (reset_unknown_layout, reset_unknown_outputs,
+                                   reset_unknown_rtl, reset_unknown_synth)
+    scan_shift: passed (scan_order, scan_shift)
+    clock_report: passed (clock_arrivals, clock_groups, clock_insertion_core,
+                          clock_report, clock_skew_core, clock_sram_pins)
+
+The scan shift simulation clocks every chain through the new clock gates,
+which ``scan_en`` opens. The SLVT, hold-buffer, M7 and outline checks passed
+on the same layout when run alone (``make own-slvt own-hold-buffers own-m7
+own-outline``)::
+
+    PASS slvt_share 7.8% of 96908 cells, limit 28%
+    PASS hold_buffer_area 0.60% of standard-cell area (1517 buffers, 90.2 of 14912.2 um2), limit below 10%
+    PASS hold_buffer_count 1517 hold buffers, limit 6400
+    PASS m7_reserved_share 1407 of 4185 M7 tracks reserved (33.6%), at least one third
+    PASS m7_signal_wires 0 of 99399 routed nets on M7 inside the reservation, none allowed
+    PASS floorplan_utilization 52.19% at the floorplan, target 53% within 1 point
+    PASS outline_unchanged die 267.840 x 133.920 um at 0 0, floorplan 267.840 x 133.920 um at 0 0, rows unchanged
+
+The own timing report, the own checks' self-test and the pin comparison were
+still running when this record was written.
