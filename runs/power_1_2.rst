@@ -215,25 +215,24 @@ The sign-off command ended in SIGNOFF PASS with 30 checks passed and wrote
     PASS  faults       7 of 7 items passed
     SIGNOFF PASS gtu: 30 passed; not applicable: frozen, antenna, levels, record
 
-======================================== ============== ==============
-Figure                                   ``signoff-1.2`` ``release-1.1``
-======================================== ============== ==============
-power on the workload at SS              64.80 mW       69.36 mW
-internal, switching, leakage             30.71, 6.94,   34.34, 7.48,
-                                         3.15 mW        3.54 mW
-sign-off's clock group                   5.58 mW        5.44 mW
-sign-off's sequential group              10.87 mW       14.89 mW
-sign-off's combinational group           5.01 mW        5.70 mW
-setup slack, worst (SS)                  +47.8 ps       +55.3 ps
-hold slack, worst                        +0.7 ps (FF)   +12.0 ps (SS)
-clock slew at TT, worst                  48.7 ps        55.9 ps
-static IR drop, VDD and VSS              1.34 %, 1.15 % 1.42 %, 1.22 %
-synthesis cells, placed cells            84,563, 98,504 88,376, 112,302
-cell area                                15,066.9 um2   16,067.5 um2
-wire length                              1,079,484 um   1,043,917 um
-hold buffers, area share                 1,517, 0.60 %  12,813, 4.98 %
-SLVT share                               7.8 %          1.3 %
-======================================== ============== ==============
+============================== ==================== ====================
+Figure                         ``signoff-1.2``      ``release-1.1``
+============================== ==================== ====================
+power on the workload at SS    64.80 mW             69.36 mW
+internal, switching, leakage   30.71, 6.94, 3.15 mW 34.34, 7.48, 3.54 mW
+sign-off's clock group         5.58 mW              5.44 mW
+sign-off's sequential group    10.87 mW             14.89 mW
+sign-off's combinational group 5.01 mW              5.70 mW
+setup slack, worst (SS)        +47.8 ps             +55.3 ps
+hold slack, worst              +0.7 ps (FF)         +12.0 ps (SS)
+clock slew at TT, worst        48.7 ps              55.9 ps
+static IR drop, VDD and VSS    1.34 %, 1.15 %       1.42 %, 1.22 %
+synthesis cells, placed cells  84,563, 98,504       88,376, 112,302
+cell area                      15,066.9 um2         16,067.5 um2
+wire length                    1,079,484 um         1,043,917 um
+hold buffers, area share       1,517, 0.60 %        12,813, 4.98 %
+SLVT share                     7.8 %                1.3 %
+============================== ==================== ====================
 
 The power target (65.9 mW) is met by 1.10 mW and the hold-buffer target
 (6,400) by 4,883 buffers. The leakage target (1.77 mW) is missed: 2.06 mW is
