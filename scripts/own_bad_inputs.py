@@ -5,7 +5,7 @@ usage: own_bad_inputs.py KIND IN OUT [MORE]
   scan-link NETLIST OUT CHAIN_LIST   chain 0 skips one flop in its middle
   scan-swap CHAIN_LIST OUT           chain 0 lists two neighbours in its middle the other way round
   cut-register NETLIST OUT NAME      the flop whose name holds NAME loads an unknown
-  slvt DEF OUT                       every LVT cell becomes SLVT
+  slvt DEF OUT                       every LVT and RVT cell becomes SLVT
   hold DEF OUT                       8,000 buffers named as hold repair names them
   m7-wire DEF OUT [FLOORPLAN_DEF]    a signal wire on M7 inside the first reserved band, every
                                      second band unreserved; the bands from FLOORPLAN_DEF
@@ -106,7 +106,7 @@ def add_components(text, entries):
 def slvt(definition, out):
     text = open(definition).read()
     components, nets = sections(text)
-    body = re.sub(r"_ASAP7_75t_L ", "_ASAP7_75t_SL ", text[components.end():nets.start()])
+    body = re.sub(r"_ASAP7_75t_[LR] ", "_ASAP7_75t_SL ", text[components.end():nets.start()])
     open(out, "w").write(text[:components.end()] + body + text[nets.start():])
 
 
