@@ -258,10 +258,14 @@ checks::
     clock_report: passed (clock_arrivals, clock_groups, clock_insertion_core,
                           clock_report, clock_skew_core, clock_sram_pins)
 
+    timing_paths: passed (state_loop_single_cycle, timing_paths, timing_paths_found)
+    vt_share: passed (slvt_share, vt_share)
+    hold_buffers: passed (hold_buffer_area, hold_buffer_count, hold_buffers)
+    m7_use: passed (m7_abstract_free, m7_reserved_share, m7_signal_wires, m7_use)
+    outline: passed (floorplan_utilization, outline, outline_aspect, outline_unchanged)
+
 The scan shift simulation clocks every chain through the new clock gates,
-which ``scan_en`` opens. The SLVT, hold-buffer, M7 and outline checks passed
-on the same layout when run alone (``make own-slvt own-hold-buffers own-m7
-own-outline``)::
+which ``scan_en`` opens. Their figures::
 
     PASS slvt_share 7.8% of 96908 cells, limit 28%
     PASS hold_buffer_area 0.60% of standard-cell area (1517 buffers, 90.2 of 14912.2 um2), limit below 10%
@@ -271,5 +275,11 @@ own-outline``)::
     PASS floorplan_utilization 52.19% at the floorplan, target 53% within 1 point
     PASS outline_unchanged die 267.840 x 133.920 um at 0 0, floorplan 267.840 x 133.920 um at 0 0, rows unchanged
 
-The own timing report, the own checks' self-test and the pin comparison were
-still running when this record was written.
+The pin comparison passed (1,282 pins equal to release 1.1's abstract in
+direction, use and shapes) and missed on the copy with one pin moved, as it
+must. The own checks' self-test failed in that ``make signoff``: its bad
+SLVT layout turned only the LVT cells into SLVT, 23% of the 1.2 layout's
+cells, under the 28% limit, so the bad input passed. The bad layout now turns
+RVT cells into SLVT too (commit aaceb89), and ``make own-checks-selftest`` on
+the same build then made all 13 bad inputs miss, as they must (100% SLVT,
+9,517 hold buffers, a moved outline and the rest).
