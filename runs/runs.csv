@@ -67,3 +67,6 @@ layout-1.2-pins,1.1 RTL; ingress buffer entries gated,route,37.9,0,12.1,231,,150
 signoff-1.2a,1.1 RTL; ingress buffer entries gated,signoff,,,,,0,15071,,power_1_2.rst,"whole sign-off on the layout of f8bc3de (scan inputs 20 ps earlier in the flow): every check passed but clocks, 14 register clock pins over 60 ps at TT (94.2 ps, bank 11 write registers); power 64.54 mW by its instance table; stopped before faults and record"
 layout-1.2-fallback,1.1 RTL; ingress buffer entries gated,route,31.0,0,13.7,,,15070,,power_1_2.rst,"far sinks to the emptiest or the nearest full leaf: 48 register clock pins over 60 ps at TT (78.1 ps), OpenSTA on the hand-off's TT SPEF; reverted"
 layout-1.2,1.1 RTL; ingress buffer entries gated,route,40.4,0,12.1,511,,15055,,power_1_2.rst,"leaves split across an SRAM after the tree (170 registers, 40 leaves): TT clock slew 48.7 ps worst, none over 60; flow skew 48.0 ps; 1,517 hold buffers"
+signoff-1.2,1.1 RTL; ingress buffer entries gated,signoff,47.8,0,0.7,511,0,15067,,power_1_2.rst,"make signoff in a worktree with an empty home on the build of 040a760: SIGNOFF PASS (30 passed; record written to runs/signoff.csv); every own check and the pin comparison passed; the self-test failed on the SLVT bad input (fixed in aaceb89) and passed on a second run; 64.80 mW"
+power-1.2,1.1 RTL; ingress buffer entries gated,power,,,,,,,,power_1_2.rst,"power breakdown of layout-1.2 at TT on signoff-1.2's workload and parasitics: 69.04 mW (73.57 in release 1.1), flop clock pins 12.35 mW (16.37)"
+ci-1.2,1.1 RTL; ingress buffer entries gated,place,,,,,,,,,".ci/run on a clean worktree of e346cd2 with an empty home: passed (bench, coverage, mutants, layout through placement with its checks, equivalence of the placed netlist, early sign-off, bad floorplan check)"
