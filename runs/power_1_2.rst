@@ -173,6 +173,34 @@ other functional   4,048         1,052
 total              12,813        1,517
 ================== ============= =============
 
+Power at SS
+-----------
+
+``scripts/power_breakdown.tcl`` at SS on ``layout-1.2`` with ``signoff-1.2``'s
+workload, parasitics and figures (64.778 mW against sign-off's 64.798 mW,
+-0.03%; internal, switching and leakage within 0.23%), beside release 1.1's
+(run ``power-1.1``), in mW:
+
+===================================== ============= ==============
+Group                                 Release 1.1   ``layout-1.2``
+===================================== ============= ==============
+clock tree buffers and inverters      5.293         5.143
+clock gates                           0.145         0.438
+flop clock pins                       13.534        9.815
+SRAM clock pins                       17.172        17.172
+registers, past the clock pin         1.350         1.054
+combinational logic                   5.491         4.965
+hold buffers                          0.187         0.023
+SRAM macros, Liberty, past the clock  2.150         2.150
+spare cells                           0.019         0.018
+SRAM banks, specification             24.000        24.000
+total                                 69.342        64.778
+===================================== ============= ==============
+
+The flops' clock pins gave 3.72 mW, the logic 0.53 mW, the hold buffers
+0.16 mW and the registers past their clock pins 0.30 mW, of which 0.27 mW
+is leakage; the gates cost 0.29 mW.
+
 Power at TT
 -----------
 
@@ -283,3 +311,14 @@ cells, under the 28% limit, so the bad input passed. The bad layout now turns
 RVT cells into SLVT too (commit aaceb89), and ``make own-checks-selftest`` on
 the same build then made all 13 bad inputs miss, as they must (100% SLVT,
 9,517 hold buffers, a moved outline and the rest).
+
+Sign-off with the release bars on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the record was committed (02e9c4b), the sign-off command ran once more
+on the same build with ``--release`` and its own ``--out``, in the worktree
+whose build inputs equal that commit's (its documents were older). It ended
+in SIGNOFF PASS with 31 checks passed, ``record`` among them (17 of 17
+figures as recorded). This is not the release run: that one starts from a
+clean checkout of the release commit with an empty ``build/``, and was not
+made.
