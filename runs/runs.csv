@@ -70,3 +70,4 @@ layout-1.2,1.1 RTL; ingress buffer entries gated,route,40.4,0,12.1,511,,15055,,p
 signoff-1.2,1.1 RTL; ingress buffer entries gated,signoff,47.8,0,0.7,511,0,15067,,power_1_2.rst,"make signoff in a worktree with an empty home on the build of 040a760: SIGNOFF PASS (30 passed; record written to runs/signoff.csv); every own check and the pin comparison passed; the self-test failed on the SLVT bad input (fixed in aaceb89) and passed on a second run; 64.80 mW"
 power-1.2,1.1 RTL; ingress buffer entries gated,power,,,,,,,,power_1_2.rst,"power breakdown of layout-1.2 at TT on signoff-1.2's workload and parasitics: 69.04 mW (73.57 in release 1.1), flop clock pins 12.35 mW (16.37)"
 ci-1.2,1.1 RTL; ingress buffer entries gated,place,,,,,,,,,".ci/run on a clean worktree of e346cd2 with an empty home: passed (bench, coverage, mutants, layout through placement with its checks, equivalence of the placed netlist, early sign-off, bad floorplan check)"
+release-bars-1.2,1.1 RTL; ingress buffer entries gated,signoff,47.8,0,0.7,511,0,15067,,power_1_2.rst,"signoff run --release on signoff-1.2's build after the record (02e9c4b): SIGNOFF PASS, 31 passed, record 17 of 17; not a clean checkout, so not the release run"
