@@ -49,7 +49,7 @@ target by 1.35 mW.
 ``layout-1.2-gates``: synthesis turns every register enable of eight bits
 or more into an ICGx1 gate (859 gates, 6,723 bits, 448 of them keeping their
 multiplexer as well), and the scan step opens the gates on ``scan_en``. The
-netlist fell from 88,376 to 78,720 cells, and eqcheck proved it equal to the
+netlist fell from 88,376 to 78,720 cells, and the equivalence check proved it equal to the
 RTL. Sign-off: 62.44 mW. The core flops' clock skew came to 87.0 ps at SS,
 over the 80 ps limit. Two gated branches in the SRAM channels reached their
 registers 38.5 and 21.4 ps later than the tree had planned: the routed
