@@ -15,3 +15,8 @@ set_false_path -from [get_ports scan_en]
 # on paths into gated ingress registers, so repair sees them 20 ps earlier.
 set_input_delay {*}$core_outside -min -20 $core_scan_inputs
 set_input_delay {*}$fabric_outside -min -20 $fabric_scan_inputs
+
+# Sign-off read the link inputs' hold 11.3 ps worse at FF than the routed flow
+# did (link2_data[47] into its port register, run signoff-1.2), so repair sees
+# them 12 ps earlier.
+set_input_delay {*}$core_outside -min -12 $link_inputs
