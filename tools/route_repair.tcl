@@ -7,3 +7,6 @@ source [file join [file dirname [info script]] .. flow route_repair_clock.tcl]
 # own routed repair, to the flow's hold margin.
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Setup slack that the routed layout leaves goes to higher threshold voltages
+source [file join [file dirname [info script]] .. flow route_repair_vt.tcl]
