@@ -267,35 +267,52 @@ pins across an SRAM.
 Threshold voltage. The flops, taps, fill and clock tree stay LVT, so the
 tree's insertion delay and skew are those of the LVT plan, and SLVT is used
 only where setup repair needs it. RVT cells leak a sixth to a seventh of
-their LVT twins at SS. The flow loads the RVT libraries, and after the tree's
-repair ``repair_timing -recover_power`` gives every path's setup slack beyond
-10 ps (``RECOVER_SETUP_MARGIN``, on placement estimates) to RVT and smaller
-cells. Repair on global routes then takes back what the routes need. In the
-release 1.2 layout 76.8% of the 96,908 logic cells and 15,755 of the 17,748
-flops are RVT, and 7.8% of the cells SLVT. The RVT XOR2 and XNOR2
-cells are barred, since the fast RVT library has no A-to-Y arc for them and
-hold through them would go untimed at FF.
+their LVT twins at SS, and SLVT cells about ten times. The flow loads the
+RVT libraries, and after the tree's repair ``repair_timing -recover_power``
+gives every path's setup slack beyond 10 ps (``RECOVER_SETUP_MARGIN``, on
+placement estimates) to RVT and smaller cells. Repair on global routes then
+takes back what the routes need, and chose SLVT for about 7,400 cells. The
+routed layout times better than those estimates, so once the routed hold
+repair is done, ``flow/route_repair_vt.tcl`` moves each logic cell one step
+up (SLVT to LVT, then LVT to RVT) where its setup slack stays at 40 ps or
+more (``VT_RECOVER_MARGIN``) and its hold slack does not fall under the
+routed hold margin. The twins share one footprint, so no wire moves. Flops,
+clock network cells, spare and dont_touch cells keep their Vt, and so does
+the logic between the ports and their registers (24,227 cells): the chip
+times those paths against the timing models, whose timer reads outputs
+tighter than sign-off, and without that rule the SS model's trigger word
+kept 2.2 ps of setup. At 30 ps instead of 40 the saving was the same and
+sign-off read +26.3 ps on an SRAM write path. In the release 1.2 layout the
+recovery moved 6,247 SLVT cells to LVT and 9,838 LVT cells to RVT, and the
+standard cells' leakage at SS fell from 1.08 to about 0.56 mW (run record
+"Release 1.2 power recovery"). The RVT XOR2 and XNOR2 cells are barred,
+since the fast RVT library has no A-to-Y arc for them and hold through them
+would go untimed at FF.
 
 Hold. On release 1.1 the flow's extracted hold slack read 3.6 ps above
 sign-off's on the worst path, so repair aims 8 ps past zero
 (``HOLD_SLACK_MARGIN``): that difference and 4.4 ps of guard for the chip's
 flat timing. Input paths from the scan ports read 9.4 ps worse at sign-off
 than in the flow's extraction, so the last repair on the extracted layout
-aims at 12 ps (``ROUTED_HOLD_MARGIN``), and the flow's constraints take the
-scan inputs' hold 20 ps earlier still, since sign-off read those paths into
-gated registers 18.7 ps worse. With the chains ordered by arrival, the hold
-buffers fell from 12,813 to 1,517. Of these, 84 drive another hold buffer
-(80 chains of two or three), where one delay cell could serve; at this count
-that was not taken further (``scripts/hold_chains.py``).
+aims at 12 ps (``ROUTED_HOLD_MARGIN``). The flow's constraints take the scan
+inputs' hold 20 ps earlier still, since sign-off read those paths into gated
+registers 18.7 ps worse, and the link inputs' 12 ps earlier, since sign-off
+read ``link2_data[47]`` 11.3 ps worse than the flow on the first 1.2 layout
+(+0.7 ps). With the chains ordered by arrival, the hold buffers fell from
+12,813 to 1,517, and the link inputs' margin took them to 1,973. On the first
+1.2 layout 84 hold buffers drove another (80 chains of two or three), where
+one delay cell could serve; at this count that was not taken further
+(``scripts/hold_chains.py``).
 
 SRAM clock offset. The gated registers sit behind one more cell, which
 moved the tree and left the root net's nearest pin beyond 80 um of the SRAM
 banks' centre, so the SRAM clock tap may now hang up to 130 um away
 (``SRAM_CLOCK_RADIUS``). The branch reached the planned offset without the
 6 ps of extra aim that the 1.1 tree needed, so ``SRAM_CLOCK_OFFSET`` is 30 ps.
-The leaves split across the SRAMs afterwards (see above) made the registers'
-mean earlier, and in the release 1.2 layout the SRAM pins come 19.6 ps before
-it at SS.
+The leaves split across the SRAMs afterwards (see above) move the registers'
+mean: in the first 1.2 layout the SRAM pins came 19.6 ps before it at SS, and
+in the release 1.2 layout, whose tree was repaired again with the link
+inputs' hold margin, 35.7 ps at SS and 30.2 ps at FF.
 
 Spare cells
 -----------

@@ -256,32 +256,30 @@ the latest minus the earliest, and the offset a group's mean minus the core
 flops' mean. The port group holds every ``core_clk`` register with a path
 from or to a ``link*`` or ``trig_*`` port, and ``ahb_port`` the
 ``fabric_clk`` registers on the AHB ports. This excerpt is from the hand-off
-of run ``signoff-1.2`` (ps), with release 1.1's figures beside it. The
+of run ``signoff-1.2b`` (ps), with release 1.1's figures beside it. The
 ``shift`` rows equal the ``func`` ones, since both modes share the tree:
 
 ====== ============ ====== ======== ======= ======= ====== ====== =========
 Corner Group        Sinks  Earliest Latest  Mean    Skew   Offset Skew 1.1
 ====== ============ ====== ======== ======= ======= ====== ====== =========
-SS     SRAM pins    32     257.2    274.7   267.0   17.5   -19.6  9.8
-SS     port         1,105  266.9    303.7   276.5   36.8   -10.1  42.8
-SS     core flops   15,220 259.3    313.3   286.6   54.0          64.7
-SS     all core_clk 16,357 257.2    313.3   285.9   56.1          71.9
-SS     fabric_clk   1,423  271.8    286.7   278.3   14.9          34.4
-FF     SRAM pins    32     157.7    179.5   170.4   21.8   -17.5  16.6
-FF     port         1,105  169.2    203.4   181.2   34.2   -6.7   38.2
-FF     core flops   15,220 167.0    216.3   187.9   49.3          64.8
-FF     all core_clk 16,357 157.7    216.3   187.5   58.6          74.3
-FF     fabric_clk   1,423  174.7    188.4   180.8   13.7          20.0
+SS     SRAM pins    32     248.7    253.4   251.6   4.7    -35.7  9.8
+SS     port         1,105  266.7    305.2   276.4   38.5   -10.9  42.8
+SS     core flops   15,220 259.7    315.7   287.3   56.0          64.7
+SS     all core_clk 16,357 248.7    315.7   286.5   67.0          71.9
+SS     fabric_clk   1,423  274.1    288.1   280.6   14.0          34.4
+FF     SRAM pins    32     151.8    162.5   158.2   10.7   -30.2  16.6
+FF     port         1,105  169.4    204.8   181.0   35.4   -7.4   38.2
+FF     core flops   15,220 166.8    218.1   188.4   51.4          64.8
+FF     all core_clk 16,357 151.8    218.1   187.9   66.3          74.3
+FF     fabric_clk   1,423  176.3    189.3   182.6   12.9          20.0
 ====== ============ ====== ======== ======= ======= ====== ====== =========
 
-The SRAM pins lie 19.6 ps (SS) and 17.5 ps (FF) before the core flops,
-against the planned 30 ps (release 1.1: 27.7 and 28.6): the leaves split
-across the SRAMs after the SRAM branch was tuned made the registers' mean
-earlier. The skew over all ``core_clk`` sinks is within the specification's
-80 ps at both corners, and the insertion delay within its 350 ps at SS:
-313.3 ps, where release 1.1 had 338.6 ps. The hand-off's SPEF is the one
-that sign-off extracts, so these are also the own clock check's figures
-(README).
+The SRAM pins lie 35.7 ps (SS) and 30.2 ps (FF) before the core flops,
+against the planned 30 ps (release 1.1: 27.7 and 28.6). The skew over all
+``core_clk`` sinks is within the specification's 80 ps at both corners, and
+the insertion delay within its 350 ps at SS: 315.7 ps, where release 1.1 had
+338.6 ps. The hand-off's SPEF is the one that sign-off extracts, so these are
+also the own clock check's figures (README).
 
 M7 reservation
 --------------
@@ -316,10 +314,10 @@ obstructed in the abstract.
 
 The specification allows 2% of static drop per rail at SS (12.6 mV at
 0.63 V), with each SRAM bank at 1.5 mW. The drops of the chip and the block
-add, so this limit is split between them. Run ``signoff-1.2`` measured
-1.34% on ``VDD`` (8.44 mV, worst at SRAM bank 9) and 1.15% on ``VSS`` (at a
-clock leaf buffer), with ideal supplies at the block's M9 pins and 64.8 mW on
-the testbench's workload. That leaves the chip 0.66% on ``VDD`` and 0.85% on
+add, so this limit is split between them. Run ``signoff-1.2b`` measured
+1.34% on ``VDD`` (8.43 mV, worst at SRAM bank 9) and 1.09% on ``VSS`` (at
+SRAM bank 10), with ideal supplies at the block's M9 pins and 64.16 mW on
+the testbench's workload. That leaves the chip 0.66% on ``VDD`` and 0.91% on
 ``VSS`` for its own grid and bumps, up to the block's pins. Release 1.1
 (run ``release-1.0``'s layout) measured 1.42% and 1.22% at 69.4 mW.
 
@@ -401,21 +399,25 @@ scan, section Power plan):
 
 * synthesis gates the clocks of the link ingress buffer entries (384 ICGx1
   gates, opened by ``scan_en`` in shift mode);
-* about four in five logic cells are RVT, and the flops, taps, fill and clock
-  tree stay LVT;
-* hold is repaired to a measured margin, and the scan chains are ordered by
-  clock arrival, so the hold buffers fell from 12,813 to 1,517;
+* most logic cells are RVT, and the flops, taps, fill and clock tree stay
+  LVT; once routed, logic cells with setup slack to spare move one Vt step
+  up, while the logic between the ports and their registers keeps its Vt;
+* hold is repaired to a measured margin, the link and scan inputs' hold is
+  taken earlier in the flow for the difference that sign-off showed, and the
+  scan chains are ordered by clock arrival, so the hold buffers fell from
+  12,813 to 1,973;
 * the 28 spare cell groups are placed again, with all their cells free.
 
 Power for the chip's budget, on the sign-off workload with sign-off's
-parasitics (``make power-breakdown``, run record "Release 1.2 power
-recovery"):
+parasitics (``make power-breakdown``, run ``power-1.2b`` on the build of
+``signoff-1.2b``, whose own power figure at SS is 64.16 mW; run record
+"Release 1.2 power recovery"):
 
 =========== ============= =============
 Corner      Release 1.2   Release 1.1
 =========== ============= =============
-SS          64.80 mW         69.34 mW
-TT          69.04 mW         73.57 mW
+SS          64.14 mW      69.34 mW
+TT          68.90 mW      73.57 mW
 =========== ============= =============
 
 Both include the specification's 1.5 mW for each SRAM bank (24 mW), and the
@@ -438,7 +440,8 @@ View                                Release 1.2
 ``gtu_func.sdc``, ``gtu_shift.sdc`` unchanged
 =================================== =============================================
 
-Boundary slack of each interface in ``func`` (``make boundary-slack``), the
+Boundary slack of each interface in ``func`` (``make boundary-slack`` on the
+build of ``signoff-1.2b``), the
 worst over its ports, in ps, from sign-off's parasitics in OpenSTA, with
 release 1.1's figures from the same table below (section Timer correlation
 and boundary slack):
@@ -447,20 +450,23 @@ and boundary slack):
 Interface     SS setup,     SS setup,     FF hold,     FF hold,
               1.2           1.1           1.2          1.1
 ============= ============= ============= ============ ============
-link inputs   133.1         90.8          0.7          21.9
-link outputs  129.2         143.2         78.7         64.1
-trigger word  69.6          119.5         85.5         82.0
-AHB inputs    207.8         415.4         22.2         23.6
-AHB outputs   271.0         489.8         69.1         53.1
+link inputs   157.1         90.8          7.3          21.9
+link outputs  164.2         143.2         76.1         64.1
+trigger word  72.9          119.5         86.9         82.0
+AHB inputs    199.2         415.4         21.3         23.6
+AHB outputs   439.2         489.8         58.7         53.1
 ============= ============= ============= ============ ============
 
-The link inputs keep only 0.7 ps of hold at FF, where release 1.1 had
-21.9 ps: the flow read these paths about 11 ps better than sign-off, and
-repaired them to its own 12 ps. The hand-off's FF timing session reads them
-at -0.1 ps, so the chip's timer may report a hold miss of 0.1 ps at a link
-input against the models. Sign-off's own reading is +0.7 ps. The trigger word
-lost 49.9 ps of setup at SS, to 69.6 ps, and the AHB ports about half of
-their slack, which the port budgets still cover.
+The hand-off's own timing sessions, which wrote the models, read the link
+inputs at +3.8 ps of hold at FF and the trigger word at +40.1 ps of setup at
+SS (their timer measures outputs against the reference register more tightly
+than sign-off, section Timer correlation and boundary slack). The link inputs
+keep 7.3 ps of hold at FF, where release 1.1 had 21.9 ps: the first 1.2
+layout kept only 0.7 ps there (-0.1 ps in the hand-off's session), since the
+flow read those paths about 11 ps better than sign-off, and the flow now takes
+them 12 ps earlier. The trigger word lost
+46.6 ps of setup at SS and the AHB inputs about half of their slack, which
+the port budgets still cover.
 
 Release 1.1: metal-only ECO
 ---------------------------

@@ -71,3 +71,11 @@ signoff-1.2,1.1 RTL; ingress buffer entries gated,signoff,47.8,0,0.7,511,0,15067
 power-1.2,1.1 RTL; ingress buffer entries gated,power,,,,,,,,power_1_2.rst,"power breakdown of layout-1.2 at TT on signoff-1.2's workload and parasitics: 69.04 mW (73.57 in release 1.1), flop clock pins 12.35 mW (16.37)"
 ci-1.2,1.1 RTL; ingress buffer entries gated,place,,,,,,,,,".ci/run on a clean worktree of e346cd2 with an empty home: passed (bench, coverage, mutants, layout through placement with its checks, equivalence of the placed netlist, early sign-off, bad floorplan check)"
 release-bars-1.2,1.1 RTL; ingress buffer entries gated,signoff,47.8,0,0.7,511,0,15067,,power_1_2.rst,"signoff run --release on signoff-1.2's build after the record (02e9c4b): SIGNOFF PASS, 31 passed, record 17 of 17; not a clean checkout, so not the release run"
+release-1.2-try,1.1 RTL; ingress buffer entries gated,signoff,47.8,0,0.7,511,0,15067,,power_1_2.rst,"make signoff SIGNOFF_ARGS=--release on a clean checkout of 7c0c53b with an empty build and home: SIGNOFF FAIL, 30 passed; faults errored on all seven, since the project copies found no space left on the disk, which experiment builds beside it had filled; record 17 of 17; stopped in the own checks; not a release"
+layout-1.2-links,1.1 RTL; ingress buffer entries gated,signoff,38.2,0,7.3,396,,,,power_1_2.rst,"the link inputs' hold 12 ps earlier in the flow's constraints; sign-off slack only: hold +7.3 ps at FF on link7_data[60] (+0.7 before), setup +38.2 ps at SS; flow setup +32.0, hold +12.1; 1,973 hold buffers"
+layout-1.2-vt30,1.1 RTL; ingress buffer entries gated,signoff,26.3,0,7.3,396,,,,power_1_2.rst,"layout-1.2-links with Vt recovery after the routed repair at 30 ps: 6,703 SLVT cells to LVT, 10,889 LVT to RVT; sign-off slack and power only: 64.11 mW, leakage 2.58 mW, setup +26.3 ps on a bank 11 SRAM write-mask path"
+layout-1.2-vt40,1.1 RTL; ingress buffer entries gated,signoff,33.7,0,7.3,396,,,,power_1_2.rst,"Vt recovery at 40 ps: 6,499 to LVT, 10,424 to RVT; sign-off 64.14 mW, leakage 2.60 mW, setup +33.7 ps; the hand-off's SS session read the trigger word at +2.2 ps (+38.9 before): port logic kept out next"
+layout-1.2-vt30d,1.1 RTL; ingress buffer entries gated,route,27.5,0,12.1,396,,,,power_1_2.rst,"Vt recovery at 30 ps judged on a fresh extraction and on the drivers' slack too: the flow's worst setup still fell from 32.2 to 27.7 ps in the session; not signed off; dropped"
+layout-1.2-vtport,1.1 RTL; ingress buffer entries gated,signoff,33.7,0,7.3,396,,15270,,power_1_2.rst,"Vt recovery at 40 ps with the 24,227 cells between ports and registers kept: 6,247 to LVT, 9,838 to RVT; sign-off slack and power only: 64.16 mW, leakage 2.62 mW; hand-off SS session trigger word +40.1 ps, FF link inputs hold +3.8 ps; views committed (927a857)"
+signoff-1.2b,1.1 RTL; ingress buffer entries gated,signoff,33.7,0,7.3,396,0,15116,,power_1_2.rst,"make signoff with an empty home on the build of layout-1.2-vtport at 927a857: SIGNOFF PASS (30 passed; record written to runs/signoff.csv, eff7b69); every own check, the self-test (13 of 13 bad inputs missed) and the pin comparison passed; 64.16 mW, leakage 2.62 mW, skew 67.0 ps, SRAM offset 35.7 ps at SS"
+power-1.2b,1.1 RTL; ingress buffer entries gated,power,,,,,,,,power_1_2.rst,"power breakdown of layout-1.2-vtport on signoff-1.2b's workload and parasitics: 64.14 mW at SS (-0.03% against sign-off), 68.90 mW at TT; leakage 2.62 mW at SS, standard cells 0.56 mW"
