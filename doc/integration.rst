@@ -10,13 +10,13 @@ block. The port behaviour is in the Kniphofia-GTU interface document, the
 constraints in Timing constraints, and the floorplan in Floorplan, power grid
 and scan.
 
-The views described here are those of release 1.2, a new layout of the 1.1
-RTL with a power plan (see Release 1.2: new layout with a power plan). The
-whole sign-off ``signoff-1.2`` passed on them, with 47.8 ps of setup slack at
-SS and 0.7 ps of hold slack at FF, but the release run on a clean checkout
-has not been made (README, section Release 1.2). Release 1.1's views
-(README, section Release 1.1) stay the signed-off release's. Figures below
-name their run.
+The views described here are those of release 1.2 (commit eff7b69), a new
+layout of the 1.1 RTL with a power plan (see Release 1.2: new layout with a
+power plan). Its release run ``release-1.2`` on a clean checkout ended in
+SIGNOFF PASS with the release bars, with 33.7 ps of setup slack at SS and
+7.3 ps of hold slack at FF, and its views passed the hand-off checks (README,
+section Release 1.2). Release 1.1's views stay buildable from its own commit
+(README, section Release 1.1). Figures below name their run.
 
 Views
 -----

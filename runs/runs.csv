@@ -79,3 +79,5 @@ layout-1.2-vt30d,1.1 RTL; ingress buffer entries gated,route,27.5,0,12.1,396,,,,
 layout-1.2-vtport,1.1 RTL; ingress buffer entries gated,signoff,33.7,0,7.3,396,,15270,,power_1_2.rst,"Vt recovery at 40 ps with the 24,227 cells between ports and registers kept: 6,247 to LVT, 9,838 to RVT; sign-off slack and power only: 64.16 mW, leakage 2.62 mW; hand-off SS session trigger word +40.1 ps, FF link inputs hold +3.8 ps; views committed (927a857)"
 signoff-1.2b,1.1 RTL; ingress buffer entries gated,signoff,33.7,0,7.3,396,0,15116,,power_1_2.rst,"make signoff with an empty home on the build of layout-1.2-vtport at 927a857: SIGNOFF PASS (30 passed; record written to runs/signoff.csv, eff7b69); every own check, the self-test (13 of 13 bad inputs missed) and the pin comparison passed; 64.16 mW, leakage 2.62 mW, skew 67.0 ps, SRAM offset 35.7 ps at SS"
 power-1.2b,1.1 RTL; ingress buffer entries gated,power,,,,,,,,power_1_2.rst,"power breakdown of layout-1.2-vtport on signoff-1.2b's workload and parasitics: 64.14 mW at SS (-0.03% against sign-off), 68.90 mW at TT; leakage 2.62 mW at SS, standard cells 0.56 mW"
+ci-1.2b,1.1 RTL; ingress buffer entries gated,place,,,,,,,,,".ci/run on a clone of 2b24644 under /var/cache, with its own empty home: passed in 11 min (bench, coverage, mutants, layout through placement with its checks, equivalence of the placed netlist, early sign-off, bad floorplan check); the clone had no lock copy beside it, so the sign-off lock check was not applicable there"
+release-1.2,1.1 RTL; ingress buffer entries gated,signoff,33.7,0,7.3,396,0,15116,,release_1_2.rst,"make signoff SIGNOFF_ARGS=--release on a clean checkout of eff7b69 with an empty build and home (118 min): SIGNOFF PASS, 31 passed, lock and record 17 of 17 among them; final DEF equal to signoff-1.2b's; every own check, the self-test and the pin comparison passed; make handoff-check passed, handoff-check-bad reported its four faults; the release"
