@@ -4,6 +4,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 export FLOW_HOME ?= /opt/orfs/flow
+# The core_clk period in ps that the functional SDC takes: synthesis and layout
+# are made for the 1.1 GHz grade, and sign-off passes each configuration's own.
+export CORE_CLK_PERIOD ?= 909
 FLOW_DIR ?= build/flow
 NUM_CORES ?= 4
 SYNTH_DIR ?= build/synth

@@ -1,7 +1,18 @@
 # Kniphofia-GTU, functional mode (ps, fF)
 
+# core_clk period, in ps: 1000 for the specification's 1.0 GHz part, 909 for its 1.1 GHz grade.
+# Each sign-off configuration passes it in its func mode, and the build passes the grade that
+# the layout is made for. Every bound below that follows core_clk is derived from it.
+if {![info exists ::env(CORE_CLK_PERIOD)]} {
+    error "CORE_CLK_PERIOD, the core_clk period in ps, is not set"
+}
+set core_period $::env(CORE_CLK_PERIOD)
+if {![string is double -strict $core_period] || $core_period < 500 || $core_period > 1000} {
+    error "CORE_CLK_PERIOD is $core_period, not a core_clk period in ps between 500 and 1000"
+}
+
 # clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 2000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 40 [get_clocks fabric_clk]
@@ -64,9 +75,10 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set fabric_scan_inputs [get_ports {scan_in[18] scan_in[19]}]
 set fabric_scan_outputs [get_ports {scan_out[18] scan_out[19]}]
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max 400 [concat $core_scan_inputs $test_inputs]
+set core_test_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_outside -max $core_test_budget [concat $core_scan_inputs $test_inputs]
 set_input_delay {*}$core_outside -min 0 [concat $core_scan_inputs $test_inputs]
-set_output_delay {*}$core_outside -max 400 $core_scan_outputs
+set_output_delay {*}$core_outside -max $core_test_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$fabric_outside -max 800 $fabric_scan_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
@@ -81,7 +93,7 @@ set ::sta_preset_clear_arcs_enabled 1
 # Both resets assert asynchronously and are released through a synchronizer of their own clock,
 # so they carry no input delay. A bound of one period of their own clock keeps them from drifting
 # in layout.
-set_max_delay 1000 -from [get_ports core_rst_n]
+set_max_delay $core_period -from [get_ports core_rst_n]
 set_max_delay 2000 -from [get_ports fabric_rst_n]
 # The release is synchronized, so the reset ports have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
@@ -89,13 +101,13 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 # link<N>_ready is the ready register ANDed with the core reset level, so core_rst_n reaches the
 # link outputs through the synchronizer's clear. Ready must be low at the first core_clk edge
 # after the reset asserts, which leaves one period less the 350 ps link budget.
-set_max_delay 1000 -from [get_ports core_rst_n] -to $link_outputs
+set_max_delay $core_period -from [get_ports core_rst_n] -to $link_outputs
 
 # crossings between the asynchronous clocks
 # Every path between core_clk and fabric_clk ends at a synchronizer or at data that a synchronized
 # handshake qualifies. The bound of one core_clk period keeps the qualified data ahead of the
 # two-flop request, and the hold check is meaningless between unrelated edges.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -108,6 +108,7 @@ export RECOVER_SETUP_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_global_report.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)../tools/route_repair.tcl
 # Hold margin of the repair on the extracted layout. Sign-off read the
 # scan input ports' paths 9.4 ps worse than this extraction, where the

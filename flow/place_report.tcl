@@ -10,6 +10,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 sta::redirect_file_end
 
+source [file join [file dirname [info script]] slack_classes.tcl]
+report_slack_classes $::env(REPORTS_DIR)/3_slack_classes.rpt placement
+
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $::env(REPORTS_DIR)/3_check_setup.rpt
 
 write_def $::env(RESULTS_DIR)/3_place.def
