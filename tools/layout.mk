@@ -67,7 +67,7 @@ $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.stamp $(filter flow/cts% flow/clock%,$(
 	$(layout_flow_late) cts
 	touch $@
 
-$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.stamp $(filter flow/route_prepare%,$(LATE_SCRIPTS))
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.stamp $(filter flow/route_prepare% flow/route_global%,$(LATE_SCRIPTS))
 	rm -f $(LAYOUT_RESULTS)/[5-6]_* $(FLOW_DIR)/route.stamp $(FLOW_DIR)/final.stamp
 	$(layout_flow_late) grt
 	touch $@
