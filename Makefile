@@ -4,9 +4,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 export FLOW_HOME ?= /opt/orfs/flow
-# The core_clk period in ps that the functional SDC takes: synthesis and layout
+# The clock periods in ps that the functional SDC takes: synthesis and layout
 # are made for the 1.1 GHz grade, and sign-off passes each configuration's own.
 export CORE_CLK_PERIOD ?= 909
+export FABRIC_CLK_PERIOD ?= 1818
 FLOW_DIR ?= build/flow
 NUM_CORES ?= 4
 SYNTH_DIR ?= build/synth
@@ -82,14 +83,22 @@ $(ECO_GDS): $(ECO_DIR)/eco.stamp
 $(ECO_NETLIST): $(ECO_DIR)/eco.stamp
 	cp $(ECO_RESULTS)/6_final.v $@
 
-# The whole sign-off on the routed block, recorded in runs/signoff.csv, then
-# the project's own checks and their self-test. MAKE_COMMAND in place of MAKE
-# keeps make -n from running the sign-off.
+# The whole sign-off on the routed block in both configurations side by side,
+# the 1.0 GHz part (gtu) and the 1.1 GHz grade (gtu_1100), each recorded in
+# runs/signoff.csv, then the project's own checks and their self-test.
+# MAKE_COMMAND in place of MAKE keeps make -n from running the sign-off.
 SIGNOFF_ARGS ?= --record
+SIGNOFF_CONFIGS ?= gtu gtu_1100
+SIGNOFF_JOBS ?= 7
 # the own M7 check reads the hand-off abstract, so the views come first
 signoff: synth final handoff
-	status=0; \
-	signoff run signoff/gtu.toml -D synth_dir=$(SYNTH_DIR) -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) || status=1; \
+	status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -D synth_dir=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > build/signoff_$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do echo "== $$config"; cat build/signoff_$$config.log; done; \
 	$(MAKE_COMMAND) --no-print-directory own-checks || status=1; \
 	$(MAKE_COMMAND) --no-print-directory own-checks-selftest || status=1; \
 	$(MAKE_COMMAND) --no-print-directory abstract-pins || status=1; \

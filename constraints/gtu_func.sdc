@@ -1,19 +1,27 @@
 # Kniphofia-GTU, functional mode (ps, fF)
 
-# core_clk period, in ps: 1000 for the specification's 1.0 GHz part, 909 for its 1.1 GHz grade.
-# Each sign-off configuration passes it in its func mode, and the build passes the grade that
-# the layout is made for. Every bound below that follows core_clk is derived from it.
-if {![info exists ::env(CORE_CLK_PERIOD)]} {
-    error "CORE_CLK_PERIOD, the core_clk period in ps, is not set"
+# Clock periods, in ps. core_clk runs at 1000 for the specification's 1.0 GHz part and at 909
+# for its 1.1 GHz grade. fabric_clk runs at 2000 in the chip at both grades, but the testbench
+# that gives sign-off its power workload clocks it at twice the core_clk period, and sign-off
+# wants no clock faster there than in the SDC. The 1.1 GHz grade therefore times fabric_clk at
+# 1818, which covers 2000. Each sign-off configuration passes both periods in its func mode,
+# and the build passes the 1.1 GHz grade's.
+proc clock_period { name low high } {
+    if {![info exists ::env($name)]} {
+        error "$name, a clock period in ps, is not set"
+    }
+    set period $::env($name)
+    if {![string is double -strict $period] || $period < $low || $period > $high} {
+        error "$name is $period, not a period in ps from $low to $high"
+    }
+    return $period
 }
-set core_period $::env(CORE_CLK_PERIOD)
-if {![string is double -strict $core_period] || $core_period < 500 || $core_period > 1000} {
-    error "CORE_CLK_PERIOD is $core_period, not a core_clk period in ps between 500 and 1000"
-}
+set core_period [clock_period CORE_CLK_PERIOD 500 1000]
+set fabric_period [clock_period FABRIC_CLK_PERIOD 1000 2000]
 
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name fabric_clk -period 2000 [get_ports fabric_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 40 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
@@ -80,9 +88,10 @@ set_input_delay {*}$core_outside -max $core_test_budget [concat $core_scan_input
 set_input_delay {*}$core_outside -min 0 [concat $core_scan_inputs $test_inputs]
 set_output_delay {*}$core_outside -max $core_test_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$fabric_outside -max 800 $fabric_scan_inputs
+set fabric_test_budget [expr {0.4 * $fabric_period}]
+set_input_delay {*}$fabric_outside -max $fabric_test_budget $fabric_scan_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
-set_output_delay {*}$fabric_outside -max 800 $fabric_scan_outputs
+set_output_delay {*}$fabric_outside -max $fabric_test_budget $fabric_scan_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
 
 # resets
@@ -94,7 +103,7 @@ set ::sta_preset_clear_arcs_enabled 1
 # so they carry no input delay. A bound of one period of their own clock keeps them from drifting
 # in layout.
 set_max_delay $core_period -from [get_ports core_rst_n]
-set_max_delay 2000 -from [get_ports fabric_rst_n]
+set_max_delay $fabric_period -from [get_ports fabric_rst_n]
 # The release is synchronized, so the reset ports have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 

@@ -32,6 +32,51 @@ Setup uncertainty is 30 ps on ``core_clk`` and 40 ps on ``fabric_clk``, and
 hold uncertainty is 8 ps on both. Timing is signed off at SS (0.63 V, 100 C)
 with 5% OCV, and hold also at FF.
 
+Speed grades
+------------
+
+One layout serves two speed grades, which differ only in the ``core_clk``
+period of the ``func`` mode. The 1.0 GHz part is the specification above. The
+1.1 GHz grade runs ``core_clk`` at 909 ps (1.1 GHz, rounded down), for chips
+whose links run at 70.4 Gb/s. A part that misses 1.1 GHz at test still ships
+at 1.0 GHz, so the layout must sign off at both periods.
+
+=================================== ================ ================
+Item                                1.0 GHz part     1.1 GHz grade
+=================================== ================ ================
+``core_clk`` period (``func``)      1000 ps          909 ps
+``fabric_clk``, ``shift`` clocks    500 MHz, 100 MHz 500 MHz, 100 MHz
+link input and output budgets       350 ps           350 ps
+trigger word output budget          550 ps           550 ps
+scan ports in ``func``              40% of the period
+reset and crossing bounds           one ``core_clk`` period
+power at SS on the sign-off         release 1.2's    70.6 mW
+workload                            64.16 mW stands
+=================================== ================ ================
+
+Everything else holds at both grades: outline, pins, the M7 reservation,
+uncertainty, skew, insertion, Vt share, hold buffers, IR drop, scan and
+spares. The chip keeps the block's slot, so the external budgets stay the
+same in picoseconds. The logic that abuts the links and the trigger
+broadcast that crosses the die do not get faster with the block.
+
+The grade's power target is the 1.0 GHz part's energy per clock at 1.1 GHz
+plus an allowance for faster cells. Release 1.2 takes 64.16 mW at SS, of
+which 24 mW is the estimate of 1.5 mW for each SRAM bank. That estimate does
+not grow with the clock, so the same energy per clock at 1.1 GHz is
+24 + 1.1 x 40.16 = 68.2 mW. Faster cells may take 5% more of the standard
+cells' share (2.4 mW), which gives 70.6 mW.
+
+The chip runs ``fabric_clk`` at 500 MHz at both grades. The testbench clocks
+it at twice the ``core_clk`` period, and its workload run gives sign-off the
+activity for power, which must not run a clock faster than the constraints
+time it. The 1.1 GHz grade is therefore signed off with ``fabric_clk`` at
+1818 ps, which covers 2000 ps.
+
+The constraints take both periods from variables, ``CORE_CLK_PERIOD`` and
+``FABRIC_CLK_PERIOD`` in ps, which each sign-off configuration sets.
+Synthesis and layout are made for the 1.1 GHz grade.
+
 The ports, the link and trigger word layouts, the registers and the resets
 are given in the Kniphofia-GTU interface.
 

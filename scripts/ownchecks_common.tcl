@@ -10,7 +10,11 @@ proc note { text } {
 }
 
 # One line a figure: PASS or MISS, a key without a colon, and the figure with its limit
+# A check run at another grade's period names its keys with that grade.
 proc verdict { key met text } {
+  if { [info exists ::env(OWN_KEY_SUFFIX)] } {
+    append key $::env(OWN_KEY_SUFFIX)
+  }
   if { [string first : $key] >= 0 } {
     error "verdict key $key holds a colon"
   }
