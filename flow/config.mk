@@ -115,10 +115,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)../tools/route_repair.tcl
 # worst internal path differed by 3.6 ps.
 export ROUTED_HOLD_MARGIN    = 12
 # Leakage recovery on the routed layout: a logic cell takes the next higher
-# threshold voltage (SLVT to LVT, LVT to RVT) where its setup slack stays at
-# this margin or more. The swaps' loads cost other paths up to 5 ps, and at
-# 30 ps sign-off read +26.3 ps on an SRAM write path, whose view is an
-# estimate; the leakage saved hardly depends on the margin.
+# threshold voltage (SLVT to LVT, LVT to RVT) where its setup slack, and that
+# of the cells it drives, stays at this margin or more. At 30 ps sign-off read
+# +26.3 ps on an SRAM write path of release 1.2, whose view is an estimate;
+# the leakage saved hardly depends on the margin.
 export VT_RECOVER_MARGIN     = 40
 # at most this many clock sinks across an SRAM move to a leaf on their side
 export CLOCK_LEAF_MOVE       = 16

@@ -6,6 +6,13 @@
 # where the setup slack through it stays at or above VT_RECOVER_MARGIN and
 # its hold slack stays at or above the flow's routed hold margin, or no worse
 # than it was. The twins have one footprint, so no wire moves.
+#
+# A higher Vt cell drives a slower edge, and the timer carries the slowest
+# edge at each output pin onto every path through it. A swap can thus slow
+# a path that only shares a full adder or gate with the swapped cell, where
+# the cell's own slack does not show it: on release 1.2's layout three such
+# swaps took 4.4 ps from the worst path. So the outputs of the cells that a
+# swapped cell drives may not lose setup slack below the margin either.
 # Clock network cells, flops, spare and dont_touch cells stay as they are, and
 # no cell becomes one that the flow bars. The logic between the ports and
 # their registers stays too: the chip times those paths against the models,
@@ -40,6 +47,35 @@ proc vt_slacks { inst } {
     }
   }
   return [list $setup $hold]
+}
+
+# outputs of the cells on the instance's output nets
+proc vt_load_outputs { inst } {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      foreach out [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
+        lappend pins $out
+      }
+    }
+  }
+  return $pins
+}
+
+proc vt_setups { pins } {
+  set slacks {}
+  foreach pin $pins {
+    set s [get_property $pin slack_max]
+    if { $s eq "" || $s eq "INF" } {
+      set s 1e9
+    }
+    lappend slacks $s
+  }
+  return $slacks
 }
 
 proc vt_is_clock_cell { dbinst } {
@@ -95,19 +131,37 @@ foreach {from to} {SL L L R} {
   }
   set kept 0
   set swapped 0
+  set load_kept 0
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate setup hold name master twin
     set inst [get_cells $name]
+    set loads [vt_load_outputs $inst]
+    set load_setups [vt_setups $loads]
     replace_cell $inst [get_lib_cells */$twin]
     lassign [vt_slacks $inst] new_setup new_hold
     if { $new_setup < $vt_margin || ($new_hold < $vt_hold_margin && $new_hold < $hold) } {
       replace_cell $inst [get_lib_cells */$master]
       incr kept
+      continue
+    }
+
+    # A load output under the margin may lose no more than timer noise
+    set slowed 0
+    foreach old $load_setups new [vt_setups $loads] {
+      if { $new < $vt_margin && $new < $old - 0.001 } {
+        set slowed 1
+        break
+      }
+    }
+    if { $slowed } {
+      replace_cell $inst [get_lib_cells */$master]
+      incr load_kept
     } else {
       incr swapped
     }
   }
-  utl::info FLW 960 "Vt recovery $from to $to: [llength $candidates] cells with setup slack of $vt_margin ps or more, $swapped moved, $kept kept"
+  utl::info FLW 960 "Vt recovery $from to $to: [llength $candidates] cells with setup slack of $vt_margin ps or more,\
+ $swapped moved, $kept kept, $load_kept kept for their loads"
 }
 utl::info FLW 962 "Vt recovery ends at setup slack [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 report_worst_slack -max
