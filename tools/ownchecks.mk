@@ -106,10 +106,17 @@ own-clock:
 	$(own_record) $(OWN_PENDING) clock_report $$status $(OWN_DIR)/clock/clock_report.txt \
 	  $(foreach run,$(own_runs),$(OWN_DIR)/clock/$(run).txt)
 
+# The named paths at each grade's core_clk period: the 1.0 GHz part's keys as
+# they are, the 1.1 GHz grade's with _1100 appended
+own_timing_grade = status=0; \
+	CORE_CLK_PERIOD=$(1) FABRIC_CLK_PERIOD=$(3) OWN_KEY_SUFFIX=$(2) $(MAKE) --no-print-directory timing-paths TIMING_PATHS_DIR=$(OWN_DIR)/timing$(2) \
+	  || status=$$?; \
+	$(own_record) $(OWN_PENDING) timing_paths$(2) $$status $(OWN_DIR)/timing$(2)/timing_paths.txt \
+	  $(foreach run,$(own_runs),$(OWN_DIR)/timing$(2)/$(run).txt)
 own-timing:
-	status=0; $(MAKE) --no-print-directory timing-paths TIMING_PATHS_DIR=$(OWN_DIR)/timing || status=$$?; \
-	$(own_record) $(OWN_PENDING) timing_paths $$status $(OWN_DIR)/timing/timing_paths.txt \
-	  $(foreach run,$(own_runs),$(OWN_DIR)/timing/$(run).txt)
+	status=0; ( $(call own_timing_grade,1000,,2000) ) || status=1; \
+	( $(call own_timing_grade,909,_1100,1818) ) || status=1; \
+	exit $$status
 
 # Layout figures
 own_layout_run = mkdir -p $(dir $(2)) && status=0; \
