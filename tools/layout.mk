@@ -123,3 +123,11 @@ picture_tcl = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 # Equivalence of the placed netlist with the RTL, by the target of tools/eqcheck.mk
 layout_equivalence = eqcheck-layout EQCHECK_DIR=$(FLOW_DIR)/eqcheck
 equivalence_dir = $(EQCHECK_DIR)
+
+# A script in one session under the flow's settings, in a work folder of its
+# own. $(1) is the script, $(2) the folder, $(3) the log's name, $(4) the
+# session's own variables.
+layout_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(2)) \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+	$(4) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(3) > /dev/null
