@@ -153,6 +153,33 @@ doc/gtu_placed.png: $(PLACED_DEF) $(LAYOUT_RESULTS)/2_floorplan.def scripts/pict
 doc/gtu_routed.png: $(FINAL_DEF) scripts/layout_picture.tcl scripts/picture_read.tcl
 	DEF=$(FINAL_DEF) PICTURE=$@ $(picture_tcl) scripts/layout_picture.tcl
 
+# Worst setup path of each path class on the placed block, for the run records. The inputs are the
+# placed database and its SDC alone, so that the picture never starts the layout again.
+PATHS_DIR ?= build/paths
+PATHS_PICTURE ?= doc/gtu_paths.png
+PATHS_ODB ?= $(LAYOUT_RESULTS)/3_place.odb
+PATHS_SDC ?= $(LAYOUT_RESULTS)/3_place.sdc
+PATHS_LOG = $(PATHS_DIR)/flow/logs/asap7/gtu/base/worst_paths.log
+
+.PHONY: picture-paths
+picture-paths: $(PATHS_PICTURE)
+
+$(PATHS_DIR)/worst_paths.txt $(PATHS_DIR)/gtu_placed.def &: $(PATHS_ODB) $(PATHS_SDC) \
+		scripts/worst_paths.tcl flow/slack_classes.tcl
+	rm -f $(PATHS_DIR)/worst_paths.txt $(PATHS_DIR)/gtu_placed.def
+	mkdir -p $(PATHS_DIR)/flow
+	$(call layout_session,scripts/worst_paths.tcl,$(PATHS_DIR)/flow,worst_paths, \
+	  PATHS_ODB=$(abspath $(PATHS_ODB)) PATHS_SDC=$(abspath $(PATHS_SDC)) \
+	  PATHS_REPORT=$(abspath $(PATHS_DIR)/worst_paths.txt) PATHS_DEF=$(abspath $(PATHS_DIR)/gtu_placed.def)) || \
+	  { tail -20 $(PATHS_LOG); exit 1; }
+	grep "^worst paths: " $(PATHS_LOG)
+	[ $$(grep -vc "^#" $(PATHS_DIR)/worst_paths.txt) -gt 0 ] || \
+	  { echo "no path points in $(PATHS_DIR)/worst_paths.txt"; rm -f $(PATHS_DIR)/worst_paths.txt; exit 1; }
+
+$(PATHS_PICTURE): $(PATHS_DIR)/worst_paths.txt $(PATHS_DIR)/gtu_placed.def scripts/picture_paths.tcl scripts/picture_read.tcl
+	DEF=$(PATHS_DIR)/gtu_placed.def WORST_PATHS=$(PATHS_DIR)/worst_paths.txt PICTURE=$@ \
+	  $(picture_tcl) scripts/picture_paths.tcl
+
 # An ECO's cells and nets on its routed layout, from the list that the ECO stage writes
 ECO_OBJECTS ?= $(ECO_DIR)/eco_objects.txt
 ECO_PICTURE ?= doc/gtu_eco.png
