@@ -86,11 +86,17 @@ proc ::ungated_tree_net { net } {
   return 0
 }
 
-# Nets of the core_clk register tree with the arrival at their driver
+# Nets of the core_clk register tree with the arrival at their driver. The
+# clock port's own net counts too, timed at the root buffer's input: where
+# the tree builder puts that buffer far from the port, every net within reach
+# of the banks can arrive too late for the planned offset.
 proc ::timed_tree_nets { } {
   set timed {}
   foreach net [[ord::get_db_block] getNets] {
     set driver [net_driver $net]
+    if { $driver eq "" && [llength [$net getBTerms]] > 0 && [$net getSigType] eq "CLOCK" } {
+      set driver [lindex [$net getITerms] 0]
+    }
     if { $driver eq "" || ![sta::is_clock [sta::find_pin [$driver getName]]] || ![ungated_tree_net $net] } {
       continue
     }
