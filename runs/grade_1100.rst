@@ -1,0 +1,184 @@
+1.1 GHz grade
+=============
+
+Release 1.3 lays out the 1.1 RTL again so that one layout signs off with
+``core_clk`` at 909 ps (configuration ``gtu_1100``) and at the
+specification's 1000 ps (configuration ``gtu``). The chip keeps the block's
+slot, so the outline, the pins, the M7 bands and the port budgets in ps stay
+as they are (specification, section Speed grades).
+
+Release 1.2 at 909 ps
+---------------------
+
+Run ``signoff-1.2-909`` timed release 1.2's layout (the build of run
+``release-1.2``) in the grade's configuration, ``signoff run --only timing``.
+It missed by 57.3 ps at SS on the path from a link's phase register into the
+sorter, and the trigger word missed its output budget by 18.1 ps::
+
+    fail setup/func/SS: -0.057292 ns (at least 0), g_link[15].u_ingress.g_shared.phase$_SDFF_PP0_/QN
+         to u_sorter.stage_payload[0][7][20]$_DFF_P_/D; 4662 of 38137 endpoints miss, by 105.9 ns in all
+    fail output_setup/func/SS: -0.018126 ns (at least 0), u_control.u_sequencer.trig_word[42]$_DFF_P_/QN
+         to trig_word[42]; 3 of 135 endpoints miss
+
+That layout was repaired for 1000 ps and then gave its slack above 40 ps to
+RVT cells, so these misses say little about what the flow can reach at
+909 ps. The trial below asks that.
+
+Trial: the 1.2 flow at 909 ps
+-----------------------------
+
+Run ``trial-1.3``: synthesis and the whole layout flow of release 1.2,
+unchanged but for the constraints' period (commit d5f2735, 8 threads, about
+25 minutes to GDS). Synthesis gave 83,015 cells and estimated a miss of
+104 ps, on the reset synchronizer's fan-out to the link ready outputs, which
+layout buffers. The flow now writes the setup slack of every endpoint by
+path class at placement and at global route (``flow/slack_classes.tcl``,
+reports ``3_slack_classes.rpt`` and ``5_slack_classes.rpt``).
+
+Worst setup slack in ps by class, flow estimates at 909 ps:
+
+=================================== ========= ============ ========= ============
+Class                               Trial,    Trial,       1.3,      1.3,
+                                    placed    global route placed    global route
+=================================== ========= ============ ========= ============
+sorter into the bank write bits     -1.1      -5.5         -22.6     +1.5
+link phase and replay into sorter   +22.1     +16.3        +1.0      +27.2
+sorter stages                       +39.6     +49.9        +5.7      +18.2
+trigger word                        +75.7     +32.0        +7.7      +25.8
+SRAM read data into release         +78.3     +71.2        +2.9      +36.8
+link inputs                         +157.9    +22.1        +170.7    +38.1
+link outputs (reset to ready)       +61.4     +92.2        +2.4      +55.1
+AHB ports                           +228.7    +254.1       +103.0    +101.9
+sequencer state loop                +267.0    +223.5       +204.6    +673.2
+=================================== ========= ============ ========= ============
+
+The SRAM read data go to release's bucket bitmap, not straight into the
+sequencer, so that class is SRAM read data into release. The 1.3 columns
+time ``fabric_clk`` at 1818 ps (section Power workload below), which
+tightens the AHB ports. Placement is timed with ideal clocks and before
+repair, so its slack is only a ranking.
+
+Endpoints by setup slack in ps (38,402 endpoints):
+
+=========== ======= ============ ======= ============
+Slack       Trial,  Trial,       1.3,    1.3,
+            placed  global route placed  global route
+=========== ======= ============ ======= ============
+-25 to -10  0       0            4       0
+-10 to 0    1       1            6       0
+0 to 10     2       3            27      4
+10 to 25    10      25           141     22
+25 to 50    164     424          541     702
+50 to 100   1,982   2,777        1,746   2,391
+100 or more 36,243  35,172       35,937  35,283
+=========== ======= ============ ======= ============
+
+Under zero at global route the trial left one endpoint, 19 cells on its
+path; 1.3 left none. After detailed routing the trial's flow read +19.97 ps
+before the Vt recovery and +19.14 ps after it, with 2,645 hold buffers and
+4,379 SLVT cells. Sign-off timing on the trial (``signoff run --only
+timing,power,clocks`` in both configurations):
+
+=========================== ============== ==============
+Figure                      ``gtu_1100``   ``gtu``
+=========================== ============== ==============
+setup, worst at SS          +29.2 ps       +120.2 ps
+hold, worst at FF           +10.3 ps       +10.3 ps
+power on the workload, SS   67.61 mW       63.95 mW
+leakage, SS                 2.65 mW        2.65 mW
+=========================== ============== ==============
+
+The grade's power figure comes from a second run (``--only power``), since
+the first failed the power check's period item (below). The trial closed
+timing at both grades without a lever: placement, repair and the tree of
+release 1.2 reach 909 ps once the repair works at that period, and the
+release 1.2 misses came from the Vt recovery, not from the logic depth. The
+plan was therefore to keep the flow and spend the work on the Vt recovery's
+loss, the clock, the power workload and the overflow, each below. Placement
+guides, regions, useful skew at the trigger word or the sorter, and more
+SLVT were not needed, and were not tried. The worst paths of each class on
+the placed block are in ``doc/gtu_paths.png`` (``make picture-paths``).
+
+Power workload
+--------------
+
+The grade's power check failed on its period item in the trial::
+
+    fail period/core_clk: the workload test=workload runs core_clk at 1 ns, and the mode func
+         signs it off at 0.909 ns; pass the bench that period in power.workload
+
+The testbench takes ``+period_ns`` and runs ``fabric_clk`` at twice that
+period, and sign-off allows no clock faster in the workload than in the
+SDC. The grade's configuration therefore passes ``+period_ns=0.909`` and
+times ``fabric_clk`` at 1818 ps, which covers the chip's 2000 ps. The trial
+then passed the power check at 67.61 mW.
+
+Vt recovery
+-----------
+
+On release 1.2 the routed Vt recovery took the flow's worst setup from
+32.12 to 27.71 ps although each swap kept its own pins at 40 ps or more. A
+replay of the recovery on release 1.2's routed database, with the swaps
+undone and made again one by one on exact extraction, found the cause. A
+cell one Vt step up drives a slower edge, and the timer carries the slowest
+edge at each output pin onto every path through it. A swap thus slows a
+path that only shares a full adder with the swapped cell. Three swaps
+(``u_sorter._10648_``, an INVx1 that went SLVT to LVT and then to RVT, and
+``rebuffer5434``, a BUFx6f) took 4.6 ps from the worst path through the
+adders they drive, while their own pins kept 68 to 126 ps. The driver's load
+was not the cause: the higher Vt's input is 3% lighter.
+
+The recovery now also takes a swap back when an output of a cell that it
+drives falls under the margin and loses slack. In the replay that refused
+38 of 16,022 swaps and ended at 32.34 ps instead of 27.74 ps. In the 1.3
+layout it refused 90 and the worst slack went from 21.64 to 21.76 ps
+(``FLW-0960``, ``FLW-0962``). The margin stays at 40 ps: sign-off reads
+setup 8 to 10 ps better than the flow's last figure, and the leakage saved
+hardly depends on the margin (run record "Release 1.2 power recovery").
+
+SRAM clock offset
+-----------------
+
+Run ``layout-1.3-vt`` (commit 40d86ea, the Vt check and ``fabric_clk`` at
+1818 ps) placed its tree's root buffer 67 um into the block, so every tree
+net within reach of the banks arrived late, and the SRAM branch's tap sat
+37.9 ps off its aim::
+
+    [INFO FLW-0976] round 0: tap on clknet_0_core_clk, worst SRAM pin 37.9 ps off, ladder middle 61.9 ps off
+
+On the hand-off's parasitics its SRAM pins came 15.7 ps after the register
+mean at SS, against a plan of 30 ps before it, and the skew over flops and
+SRAM pins was 69.6 ps. The clock port's own net is now a candidate for the
+tap, timed at the root buffer's input. Run ``layout-1.3``, the same layout
+from the tree on (commit fc71244):
+
+    [INFO FLW-0976] round 0: tap on core_clk, worst SRAM pin 6.7 ps off, ladder middle 22.6 ps off
+
+Its SRAM pins come 25.4 ps before the register mean at SS and 18.0 ps at FF,
+with 73.3 ps of skew at SS and 325.4 ps of insertion.
+
+Global-route overflow
+---------------------
+
+Global routing of ``layout-1.3`` left 43 gcells over capacity after its
+first pass and 40 after repair, each by one track, against 396 gcell edges
+in release 1.2. They fall in three places, which the congestion report
+gives by location. Vertical wires in the SRAM channel between banks 10 and
+11 (x 133 to 153 um, y 48 to 57 um) reach the channel's write registers and
+valid bits, which sit densest there. Horizontal wires north of the SRAM
+field (x 147 to 170 um, y 105 to 126 um) carry the read buses and the
+sequencer's inputs past the field's north-east corner. And M6 over the SRAMs
+is the only horizontal layer there. Detailed routing closed on all of them,
+so detailed routing started with this overflow and its cause written down,
+and no fix was tried.
+
+Hold
+----
+
+The flow's hold margins come from release 1.2's measured differences
+between the flow and sign-off: 12 ps for the link inputs, 20 ps for the scan
+inputs and 12 ps on the extracted layout. The faster cells of the grade did
+not change them: on the trial sign-off read +10.3 ps of hold at FF, on
+``layout-1.3`` the figures of the record run below. Hold repair inserted
+3,604 buffers in ``layout-1.3`` (2,645 in the trial, 1,973 in release 1.2),
+under the limit of 6,400. SLVT cells number 6,426 (6.6% of the logic cells).
