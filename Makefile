@@ -83,22 +83,20 @@ $(ECO_GDS): $(ECO_DIR)/eco.stamp
 $(ECO_NETLIST): $(ECO_DIR)/eco.stamp
 	cp $(ECO_RESULTS)/6_final.v $@
 
-# The whole sign-off on the routed block in both configurations side by side,
-# the 1.0 GHz part (gtu) and the 1.1 GHz grade (gtu_1100), each recorded in
-# runs/signoff.csv, then the project's own checks and their self-test.
-# MAKE_COMMAND in place of MAKE keeps make -n from running the sign-off.
+# The whole sign-off on the routed block in both configurations, the 1.1 GHz
+# grade (gtu_1100) and the 1.0 GHz part (gtu), each recorded in
+# runs/signoff.csv, then the project's own checks and their self-test. The
+# two run one after the other: side by side at 6 jobs each they ran out of
+# the machine's 47 GB. MAKE_COMMAND in place of MAKE keeps make -n from
+# running the sign-off.
 SIGNOFF_ARGS ?= --record
-SIGNOFF_CONFIGS ?= gtu gtu_1100
-SIGNOFF_JOBS ?= 7
+SIGNOFF_CONFIGS ?= gtu_1100 gtu
 # the own M7 check reads the hand-off abstract, so the views come first
 signoff: synth final handoff
-	status=0; pids=""; \
+	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -D synth_dir=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    > build/signoff_$$config.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run signoff/$$config.toml -D synth_dir=$(SYNTH_DIR) -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do echo "== $$config"; cat build/signoff_$$config.log; done; \
 	$(MAKE_COMMAND) --no-print-directory own-checks || status=1; \
 	$(MAKE_COMMAND) --no-print-directory own-checks-selftest || status=1; \
 	$(MAKE_COMMAND) --no-print-directory abstract-pins || status=1; \
