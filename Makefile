@@ -319,6 +319,48 @@ boundary-slack: $(FINAL_DEF) $(HANDOFF_DIR)/gtu_func_SS.lib $(HANDOFF_DIR)/gtu_f
 	[ $$(grep -c . $(BOUNDARY_DIR)/boundary_slack.txt) -eq 20 ] || { echo "boundary table incomplete"; status=1; }; \
 	exit $$status
 
+# The hand-off models' port arcs against OpenSTA on the flat block with a
+# sign-off run's parasitics (MODEL_ARCS_SIGNOFF, that run's --out folder):
+# clock-to-output, latest at SS and earliest at FF, setup at SS and hold at FF.
+# OpenSTA reads the functional SDC without its driving cell, as the models were
+# written, so each model table is read at the SDC's load and the ideal port
+# transition that this leaves. A measurement for the integration notes.
+.PHONY: model-arcs model-arcs-bad
+MODEL_ARCS_DIR ?= build/model_arcs
+MODEL_ARCS_SIGNOFF ?= build/signoff/gtu_1100
+# 3 ps: the setup and hold arcs agree with OpenSTA to within 0.4 ps, and an arc
+# off by more would take over a tenth of the 30 ps core_clk setup uncertainty that
+# the chip keeps for its own clock.
+MODEL_ARCS_TOLERANCE ?= 3
+model_arcs_run = CORNER=$(1) DEF=$(FINAL_DEF) SPEF=$(MODEL_ARCS_SIGNOFF)/parasitics/$(1).spef \
+	SDC=$(MODEL_ARCS_DIR)/gtu_func_model.sdc TIMING=$(MODEL_ARCS_DIR)/timing_$(1).tsv \
+	SIGNOFF_LIBERTY=$(MODEL_ARCS_SIGNOFF)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	timeout 1800 openroad -exit -no_init -threads 1 scripts/model_arcs.tcl > $(MODEL_ARCS_DIR)/timing_$(1).log 2>&1
+model_arcs_compare = python3 scripts/model_arcs.py --slow-model $(1) --fast-model $(2) \
+	--slow-timing $(MODEL_ARCS_DIR)/timing_SS.tsv --fast-timing $(MODEL_ARCS_DIR)/timing_FF.tsv \
+	--tolerance $(MODEL_ARCS_TOLERANCE) --detail $(3)
+# The inputs are only read, never made here, since sign-off may be running on them.
+MODEL_ARCS_INPUTS = $(FINAL_DEF) $(HANDOFF_DIR)/gtu_func_SS.lib $(HANDOFF_DIR)/gtu_func_FF.lib \
+	$(MODEL_ARCS_SIGNOFF)/parasitics/SS.spef $(MODEL_ARCS_SIGNOFF)/parasitics/FF.spef
+model-arcs:
+	for input in $(MODEL_ARCS_INPUTS); do [ -s $$input ] || { echo "no $$input"; exit 1; }; done
+	rm -rf $(MODEL_ARCS_DIR) && mkdir -p $(MODEL_ARCS_DIR)
+	grep -v "^set_driving_cell" constraints/gtu_func.sdc > $(MODEL_ARCS_DIR)/gtu_func_model.sdc
+	status=0; ( $(call model_arcs_run,SS) ) & slow=$$!; ( $(call model_arcs_run,FF) ) & fast=$$!; \
+	wait $$slow || status=1; wait $$fast || status=1; \
+	$(call model_arcs_compare,$(HANDOFF_DIR)/gtu_func_SS.lib,$(HANDOFF_DIR)/gtu_func_FF.lib,$(MODEL_ARCS_DIR)/model_arcs.tsv) \
+	  > $(MODEL_ARCS_DIR)/model_arcs.txt || status=1; \
+	cat $(MODEL_ARCS_DIR)/model_arcs.txt; exit $$status
+
+# The same comparison with the SS model in place of the FF one must fail, and
+# on the hold arcs too, which agree within the tolerance on the real models.
+model-arcs-bad:
+	[ -s $(MODEL_ARCS_DIR)/timing_SS.tsv ] && [ -s $(MODEL_ARCS_DIR)/timing_FF.tsv ] || \
+	  { echo "no OpenSTA figures in $(MODEL_ARCS_DIR): run make model-arcs first"; exit 1; }
+	if $(call model_arcs_compare,$(HANDOFF_DIR)/gtu_func_SS.lib,$(HANDOFF_DIR)/gtu_func_SS.lib,$(MODEL_ARCS_DIR)/model_arcs_bad.tsv) > $(MODEL_ARCS_DIR)/model_arcs_bad.txt; then \
+	  echo "model arc comparison passed the SS model as FF"; exit 1; fi
+	grep "^FF  *hold .* over$$" $(MODEL_ARCS_DIR)/model_arcs_bad.txt
+
 # Power by group, kind and Vt at SS and TT, on a sign-off run's workload and
 # parasitics (POWER_SIGNOFF, that run's --out folder), against that run's
 # figures at SS. A measurement for the run records.
