@@ -179,3 +179,71 @@ and passes only if the named bench run then fails.
        current state.
      - ``commit``; fault ``commit_keeps_running_count``
      - passes
+
+1.1 GHz grade
+-------------
+
+The plan for a 1.1 GHz grade of the same layout was read against release
+1.2's figures and its integration notes. Rows 16 to 20 give what that
+reading found. Their status comes from the record runs of the grade's
+layout (run record "1.1 GHz grade").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 16
+     - The timing models' own session read release 1.2's trigger word at
+       +40.1 ps where sign-off read +72.9 ps, so at 909 ps the session
+       figure would show a miss that the chip never sees.
+     - moderate
+     - The grade's interface target is each interface's boundary slack from
+       OpenSTA on sign-off's parasitics at both periods, with the models'
+       clock-to-output, setup and hold arcs compared with OpenSTA on the
+       same parasitics. The session's figures are listed beside them.
+     - ``make boundary-slack`` at 909 and 1000 ps; ``make model-arcs``
+     - non-negative at both periods (trigger word +54.4 ps at SS at 909 ps); models' setup and hold arcs within 0.4 ps, clock-to-output arcs off by up to 69.8 ps: open
+   * - 17
+     - Limits that the project writes for the grade could follow the
+       layout instead of the specification.
+     - serious
+     - The grade's limits are locked as ``signoff/gtu_1100.limits.toml``,
+       equal to the 1.0 GHz limits but for the ``core_clk`` period, and the
+       specification gains the grade. The flow's constraints read the same
+       period as sign-off's.
+     - ``signoff lock`` with that file changed, and with it missing; the
+       flow's slack reports
+     - ``LOCK FAIL`` on both bad inputs and ``LOCK PASS`` on the
+       project; the flow's reports give ``core_clk period 909``
+   * - 18
+     - The grade's power target did not follow from the stated energy per
+       clock: the banks' fixed 24 mW does not grow with the clock.
+     - moderate
+     - The target is 24 + 1.1 x 40.16 = 68.2 mW plus 5% of the standard
+       cells' share (2.4 mW), 70.6 mW, with the bank figure named as the
+       estimate it rests on. Release 1.2 stays the 1.0 GHz part for power.
+     - sign-off ``power`` in both configurations; ``make power-breakdown``
+     - 68.69 mW at 1.1 GHz, 64.95 mW at 1.0 GHz; breakdown not run
+   * - 19
+     - A grade that missed had no defined outcome.
+     - moderate
+     - Release 1.3 is made only when the grade signs off. Otherwise release
+       1.2 stays the part of record, the grade's misses stand as pending
+       rows under ``gtu_1100``, and the head still passes ``gtu``.
+     - the record runs of both configurations, then the release run
+     - both configurations SIGNOFF PASS (record runs); release 1.3 not made while two own rows stand in signoff/pending
+   * - 20
+     - An RTL change for timing had no proof against release 1.1, since
+       ``equiv`` and ``rtl`` compare the netlist with the RTL of the same
+       checkout and 2 of 30 mutants survive.
+     - serious
+     - Timing is closed in synthesis and layout; an RTL change would need an
+       equivalence proof against release 1.1's RTL.
+     - ``git diff d87104c -- rtl/`` against release 1.1's commit
+     - empty: the RTL is release 1.1's, and no proof was needed

@@ -388,6 +388,56 @@ by nothing and sit on no scan chain, so a chip-level timing run lists their
 section Spare cells, gives the group content, the naming and how an ECO uses
 them.
 
+1.1 GHz grade (release 1.3, not yet released)
+----------------------------------------------
+
+The views in ``views/`` now come from the layout of the 1.1 GHz grade, which
+is signed off at ``core_clk`` 909 ps and is meant to serve at 1000 ps too
+(specification, section Speed grades). It is not a release yet: release 1.2
+stays the part of record until release 1.3 is made. Pins, outline, pin
+order and the M7 bands are release 1.1's, and the abstract is unchanged.
+
+The constraint views read the clock periods from the environment. Set
+``CORE_CLK_PERIOD`` to 909 or 1000 and ``FABRIC_CLK_PERIOD`` to 1818 or 2000
+(in ps) before reading ``gtu_func.sdc``. The file stops with an error when
+either is missing. The grade's 1818 ps for ``fabric_clk`` is only there
+because sign-off's power workload runs it so, and the chip keeps 2000 ps.
+
+Boundary slack of each interface in ``func``, worst over its ports, in ps,
+from OpenSTA on sign-off's parasitics of the 1.3 layout (``make
+boundary-slack`` at each period, on the parasitics of record run
+``signoff-1.3``, which are the same in both configurations):
+
+============= ========== ========== ========= =========
+Interface     SS setup,  SS setup,  FF hold,  FF hold,
+              909 ps     1000 ps    909 ps    1000 ps
+============= ========== ========== ========= =========
+link inputs   46.6       137.6      18.1      18.1
+link outputs  107.2      198.2      72.1      72.1
+trigger word  54.4       145.4      77.8      77.8
+AHB inputs    126.9      308.9      13.4      13.4
+AHB outputs   141.9      323.9      71.7      71.7
+============= ========== ========== ========= =========
+
+The AHB columns at 909 ps are timed with ``fabric_clk`` at 1818 ps, those at
+1000 ps at 2000 ps. The hand-off's own timing sessions, which wrote the
+models at 909 ps, read the trigger word at +22.4 ps of setup at SS and the
+link inputs at +54.6 ps, and hold at FF at +15.4 ps on the link inputs and
++12.0 ps on the AHB inputs.
+
+The models' setup and hold arcs agree with OpenSTA on the same parasitics
+within 0.4 ps. Their clock-to-output arcs do not (``make model-arcs``): at
+SS they are up to 69.8 ps shorter than OpenSTA's path (``link5_ready``;
+``trig_word[22]`` 49.7 ps), and at FF up to 17.4 ps longer. The ratio is
+close to the 5% derate, so the models seem to leave it out, with 25 to 40 ps
+on four ports not explained. Until that is settled, the chip should time
+the block's outputs from the boundary slack above, not from the SS models.
+
+Power on the sign-off workload at SS is 68.69 mW at 1.1 GHz (``gtu_1100``,
+against the grade's 70.6 mW) and 64.95 mW at 1.0 GHz (``gtu``; release
+1.2: 64.16 mW). Both include the specification's 1.5 mW a bank. The power
+at TT was not run on this layout.
+
 Release 1.2: new layout with a power plan
 -----------------------------------------
 

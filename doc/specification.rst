@@ -48,8 +48,8 @@ Item                                1.0 GHz part     1.1 GHz grade
 ``fabric_clk``, ``shift`` clocks    500 MHz, 100 MHz 500 MHz, 100 MHz
 link input and output budgets       350 ps           350 ps
 trigger word output budget          550 ps           550 ps
-scan ports in ``func``              40% of the period
-reset and crossing bounds           one ``core_clk`` period
+scan ports in ``func``              40% of 1000 ps   40% of 909 ps
+reset and crossing bounds           1000 ps          909 ps
 power at SS on the sign-off         release 1.2's    70.6 mW
 workload                            64.16 mW stands
 =================================== ================ ================

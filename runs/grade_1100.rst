@@ -181,4 +181,101 @@ inputs and 12 ps on the extracted layout. The faster cells of the grade did
 not change them: on the trial sign-off read +10.3 ps of hold at FF, on
 ``layout-1.3`` the figures of the record run below. Hold repair inserted
 3,604 buffers in ``layout-1.3`` (2,645 in the trial, 1,973 in release 1.2),
-under the limit of 6,400. SLVT cells number 6,426 (6.6% of the logic cells).
+under the limit of 6,400. The own SLVT check counts 3,178 SLVT cells, 3.2%
+of 98,811 (record runs below).
+
+Record runs
+-----------
+
+Run ``signoff-1.3``: ``make signoff`` on the build of ``layout-1.3`` (the
+layout that commit fc71244 makes, views committed at d945de1). A first try
+ran both configurations side by side at 6 jobs each, and the machine's
+memory ran out (the kernel killed both sign-off processes after
+``crossings``). The two now run one after the other. ``gtu_1100`` ended::
+
+    PASS  slack        42 of 42 items passed, 541 s
+    PASS  power        4 of 4 items passed, 1251 s
+    PASS  ir           2 of 2 items passed, 1436 s
+    PASS  exceptions   3 of 3 items passed, 4212 s
+    PASS  clocks       16 of 16 items passed, 4212 s
+    PASS  faults       7 of 7 items passed, 220 s
+    figures: ... cell_area_um2=15210 wire_length_um=1.0876e+06 power_mw=68.69 period_ns=0.909
+             setup_slack_ns=0.032092 hold_slack_ns=0.011282 ...
+    SIGNOFF PASS gtu_1100: 30 passed; not applicable: frozen, antenna, levels, record
+
+``gtu`` then ended with the same checks passed::
+
+    figures: ... power_mw=64.95 period_ns=1 setup_slack_ns=0.12309 hold_slack_ns=0.011282 ...
+    SIGNOFF PASS gtu: 30 passed; not applicable: frozen, antenna, levels, record
+
+Both runs wrote their figures to ``runs/signoff.csv`` (``record`` is not
+applicable on a run that writes it). Power at 1.0 GHz is 64.95 mW against
+release 1.2's 64.16 mW, and leakage 2.80 mW against 2.62 mW, since the
+grade's repair uses more SLVT and LVT cells and 3,604 hold buffers against
+1,973.
+
+The trial's ``exceptions`` check had failed on reasons for 4 of 18
+exceptions, at line numbers of the constraints as they were when that run
+began; the file was edited while the run went on, and the check passed on
+the unchanged file here.
+
+The own checks ran beside the ``gtu`` run on the grade's parasitics, which
+equal the ``gtu`` run's past the SPEF header (``diff`` from line 4). Clock
+report at SS and FF (ps):
+
+====== ============ ====== ======== ====== ===== ===== ======
+Corner Group        Sinks  Earliest Latest Mean  Skew  Offset
+====== ============ ====== ======== ====== ===== ===== ======
+SS     SRAM pins    32     252.1    259.8  255.3 7.7   -25.4
+SS     port         1,105  262.8    312.4  270.9 49.5  -9.8
+SS     core flops   15,220 259.8    325.4  280.7 65.6
+SS     all core_clk 16,357 252.1    325.4  280.0 73.3
+FF     SRAM pins    32     149.0    161.8  155.3 12.8  -18.0
+FF     all core_clk 16,357 149.0    216.5  172.8 67.5
+====== ============ ====== ======== ====== ===== ===== ======
+
+The other own checks passed: the four-state reset on RTL, synthesis and
+layout netlists, the shift of all 20 chains and their order, the named
+timing paths at 1000 ps and at 909 ps (the state loop in one cycle at each),
+SLVT 3.2% of 98,811 cells (3,178), 3,604 hold buffers (1.49% of the cell
+area), and the M7 reservation. The outline check missed on utilization::
+
+    outline: MISS floorplan_utilization  51.95% at the floorplan, target 53% within 1 point
+
+Synthesis for 909 ps gave 83,403 cells, against 84,563 for release 1.2,
+which had 52.19% in the same locked outline. The row stands in
+``signoff/pending``. The self-test missed on every bad input as it must, and
+the pin comparison found every pin equal to release 1.1's abstract.
+
+Boundary slack and the timing models
+------------------------------------
+
+``make boundary-slack`` at 909 ps (parasitics of the ``gtu_1100`` run) and
+at 1000 ps (``CORE_CLK_PERIOD=1000 FABRIC_CLK_PERIOD=2000``, parasitics of
+the ``gtu`` run) found every interface non-negative: at 909 ps the trigger
+word keeps +54.4 ps of setup at SS, the link inputs +46.6 ps, and hold at FF
+is +18.1 ps on the link inputs and +13.4 ps on the AHB inputs (Integration
+notes, section 1.1 GHz grade). The hand-off's own session, which writes the
+models, reads the trigger word at +22.4 ps.
+
+``make model-arcs`` compared the models' arcs with OpenSTA on the same
+parasitics and the constraints without the driving cell, 5,064 arcs::
+
+    SS     output link_outputs     16 link5_ready            rise    615.2    545.4   -69.8  over
+    SS     output trigger_word     65 trig_word[22]          rise    510.7    461.0   -49.7  over
+    FF     output scan             20 scan_out[19]           rise    365.0    382.4   +17.4  over
+    SS     setup  link_inputs    1040 link7_data[16]         rise     91.8     92.2    +0.4  within
+    FF     hold   link_inputs    1040 link7_data[44]         fall     70.0     69.8    -0.2  within
+    MISS model_arcs 8 interfaces over 3 ps, 0 arcs on one side only, 5064 arcs compared
+
+Setup and hold agree within 0.4 ps. Every clock-to-output arc misses: the
+model over OpenSTA is about 0.95 at SS and 1.05 at FF, and a diagnostic run
+of OpenSTA without the derates brought the median difference to 3.9 ps at
+SS and 2.1 ps at FF. Four ports (``link5_ready``, ``scan_out[18]``,
+``ahb_hreadyout``, ``trig_word[22]``) stay 25 to 40 ps short even then, and
+the cause was not found. ``make model-arcs-bad`` (the SS model compared as
+the FF one) failed as it must, on all three FF hold rows. The miss stands in
+``signoff/pending`` as ``model_arcs``, and release 1.3 waits on it.
+
+Not run on this layout: the power breakdown at SS and TT beside 1.2's, the
+DRC draws beyond sign-off's sample of 76 windows, and the release run.

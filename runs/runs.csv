@@ -81,3 +81,8 @@ signoff-1.2b,1.1 RTL; ingress buffer entries gated,signoff,33.7,0,7.3,396,0,1511
 power-1.2b,1.1 RTL; ingress buffer entries gated,power,,,,,,,,power_1_2.rst,"power breakdown of layout-1.2-vtport on signoff-1.2b's workload and parasitics: 64.14 mW at SS (-0.03% against sign-off), 68.90 mW at TT; leakage 2.62 mW at SS, standard cells 0.56 mW"
 ci-1.2b,1.1 RTL; ingress buffer entries gated,place,,,,,,,,,".ci/run on a clone of 2b24644 under /var/cache, with its own empty home: passed in 11 min (bench, coverage, mutants, layout through placement with its checks, equivalence of the placed netlist, early sign-off, bad floorplan check); the clone had no lock copy beside it, so the sign-off lock check was not applicable there"
 release-1.2,1.1 RTL; ingress buffer entries gated,signoff,33.7,0,7.3,396,0,15116,,release_1_2.rst,"make signoff SIGNOFF_ARGS=--release on a clean checkout of eff7b69 with an empty build and home (118 min): SIGNOFF PASS, 31 passed, lock and record 17 of 17 among them; final DEF equal to signoff-1.2b's; every own check, the self-test and the pin comparison passed; make handoff-check passed, handoff-check-bad reported its four faults; the release"
+signoff-1.2-909,1.1 RTL; ingress buffer entries gated,signoff,-57.3,,,,,,,grade_1100.rst,"release 1.2's build timed in the grade's configuration (signoff run --only timing): setup -57.3 ps at SS (link phase into the sorter), trigger word output -18.1 ps"
+trial-1.3,1.1 RTL; ingress buffer entries gated,signoff,29.2,0,10.3,35,,,,grade_1100.rst,"release 1.2's flow at 909 ps (commit d5f2735, 8 threads): flow +19.1 ps after the Vt recovery; sign-off timing +29.2/+10.3 ps at 909 ps and +120.2 ps at 1000 ps; power 67.61 mW at 1.1 GHz (second --only power run) and 63.95 mW at 1.0 GHz; 2,645 hold buffers"
+layout-1.3-vt,1.1 RTL; ingress buffer entries gated,signoff,37.1,0,11.9,31,,,,grade_1100.rst,"Vt recovery with the load-output check and fabric_clk at 1818 ps (commit 40d86ea): no slack lost in the recovery (22.72 to 22.87 ps); sign-off timing setup +37.1 ps at SS and hold +11.9 ps at FF at 909 ps; SRAM pins 15.7 ps after the register mean"
+layout-1.3,1.1 RTL; ingress buffer entries gated,route,21.5,0,,40,,,,grade_1100.rst,"layout-1.3-vt from the tree on with the SRAM tap allowed on the clock port's net (commit fc71244): SRAM pins 25.4 ps before the register mean at SS; 3,604 hold buffers"
+signoff-1.3,1.1 RTL; ingress buffer entries gated,signoff,32.1,0,11.3,40,0,15210,,grade_1100.rst,"make signoff on the build of layout-1.3: gtu_1100 SIGNOFF PASS (30 checks, record written), 68.69 mW at 1.1 GHz; gtu SIGNOFF PASS (30 checks, record written), setup +123.1 ps, 64.95 mW at 1.0 GHz; own checks and self-test on the grade's parasitics: all passed but floorplan_utilization (51.95%); pin comparison passed"
