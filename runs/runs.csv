@@ -86,3 +86,4 @@ trial-1.3,1.1 RTL; ingress buffer entries gated,signoff,29.2,0,10.3,35,,,,grade_
 layout-1.3-vt,1.1 RTL; ingress buffer entries gated,signoff,37.1,0,11.9,31,,,,grade_1100.rst,"Vt recovery with the load-output check and fabric_clk at 1818 ps (commit 40d86ea): no slack lost in the recovery (22.72 to 22.87 ps); sign-off timing setup +37.1 ps at SS and hold +11.9 ps at FF at 909 ps; SRAM pins 15.7 ps after the register mean"
 layout-1.3,1.1 RTL; ingress buffer entries gated,route,21.5,0,,40,,,,grade_1100.rst,"layout-1.3-vt from the tree on with the SRAM tap allowed on the clock port's net (commit fc71244): SRAM pins 25.4 ps before the register mean at SS; 3,604 hold buffers"
 signoff-1.3,1.1 RTL; ingress buffer entries gated,signoff,32.1,0,11.3,40,0,15210,,grade_1100.rst,"make signoff on the build of layout-1.3: gtu_1100 SIGNOFF PASS (30 checks, record written), 68.69 mW at 1.1 GHz; gtu SIGNOFF PASS (30 checks, record written), setup +123.1 ps, 64.95 mW at 1.0 GHz; own checks and self-test on the grade's parasitics: all passed but floorplan_utilization (51.95%); pin comparison passed"
+ci-1.3,1.1 RTL; ingress buffer entries gated,place,,,,,,,,,".ci/run on a clone of 2a1908a under /var/cache with its own empty home: passed in about 14 min (bench, coverage, mutants, layout through placement at 909 ps with its checks, equivalence of the placed netlist, early sign-off, bad flipped-SRAM check)"
