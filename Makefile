@@ -85,7 +85,8 @@ $(ECO_NETLIST): $(ECO_DIR)/eco.stamp
 
 # The whole sign-off on the routed block in both configurations, the 1.1 GHz
 # grade (gtu_1100) and the 1.0 GHz part (gtu), each recorded in
-# runs/signoff.csv, then the project's own checks and their self-test. The
+# runs/signoff.csv, then the project's own checks, their self-test, the pin
+# comparison and the timing models' arcs against OpenSTA (model-arcs). The
 # two run one after the other: side by side at 6 jobs each they ran out of
 # the machine's 47 GB. MAKE_COMMAND in place of MAKE keeps make -n from
 # running the sign-off.
@@ -101,6 +102,8 @@ signoff: synth final handoff
 	$(MAKE_COMMAND) --no-print-directory own-checks-selftest || status=1; \
 	$(MAKE_COMMAND) --no-print-directory abstract-pins || status=1; \
 	$(MAKE_COMMAND) --no-print-directory abstract-pins-bad || status=1; \
+	$(MAKE_COMMAND) --no-print-directory model-arcs || status=1; \
+	$(MAKE_COMMAND) --no-print-directory model-arcs-bad || status=1; \
 	exit $$status
 
 # unconstrained endpoints, unmatched constraints, illegal macros, open supplies
@@ -231,14 +234,23 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/flow/gtu_$(mode)_views.sdc): $(HA
 	mkdir -p $(HANDOFF_DIR)/flow
 	grep -v "^set_driving_cell" $< > $@
 
+# The model writer leaves the SDC's timing derates out of the delay arcs
+# (clock to output, combinational, clock tree paths), though its setup and
+# hold arcs carry them: on the first 1.1 GHz layout, clock to output read 5%
+# early at SS and 5% late at FF against OpenSTA (make model-arcs). Each model
+# is written to flow/ and scripts/model_derate.py applies the derates.
 handoff_model = $(call handoff_session,scripts/handoff_timing.tcl,timing_$(1)_$(2), \
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/flow/gtu_$(1)_views.sdc) \
-	HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/gtu_$(2).spef) HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/gtu_$(1)_$(2).lib))
+	HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/gtu_$(2).spef) HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/flow/gtu_$(1)_$(2)_written.lib)) && \
+	python3 scripts/model_derate.py $(HANDOFF_DIR)/flow/gtu_$(1)_views.sdc $(HANDOFF_DIR)/flow/gtu_$(1)_$(2)_written.lib \
+	  $(HANDOFF_DIR)/gtu_$(1)_$(2).lib
 
-$(HANDOFF_DIR)/gtu_func_%.lib: $(HANDOFF_DIR)/gtu_%.spef $(HANDOFF_DIR)/flow/gtu_func_views.sdc scripts/handoff_timing.tcl
+$(HANDOFF_DIR)/gtu_func_%.lib: $(HANDOFF_DIR)/gtu_%.spef $(HANDOFF_DIR)/flow/gtu_func_views.sdc scripts/handoff_timing.tcl \
+		scripts/model_derate.py
 	$(call handoff_model,func,$*)
 
-$(HANDOFF_DIR)/gtu_shift_%.lib: $(HANDOFF_DIR)/gtu_%.spef $(HANDOFF_DIR)/flow/gtu_shift_views.sdc scripts/handoff_timing.tcl
+$(HANDOFF_DIR)/gtu_shift_%.lib: $(HANDOFF_DIR)/gtu_%.spef $(HANDOFF_DIR)/flow/gtu_shift_views.sdc scripts/handoff_timing.tcl \
+		scripts/model_derate.py
 	$(call handoff_model,shift,$*)
 
 # Clock report of the routed block on the hand-off's own parasitics
@@ -350,7 +362,9 @@ model-arcs:
 	wait $$slow || status=1; wait $$fast || status=1; \
 	$(call model_arcs_compare,$(HANDOFF_DIR)/gtu_func_SS.lib,$(HANDOFF_DIR)/gtu_func_FF.lib,$(MODEL_ARCS_DIR)/model_arcs.tsv) \
 	  > $(MODEL_ARCS_DIR)/model_arcs.txt || status=1; \
-	cat $(MODEL_ARCS_DIR)/model_arcs.txt; exit $$status
+	cat $(MODEL_ARCS_DIR)/model_arcs.txt; \
+	$(own_record) $(OWN_PENDING) model_arcs $$status $(MODEL_ARCS_DIR)/timing_SS.log $(MODEL_ARCS_DIR)/model_arcs.txt; \
+	exit $$status
 
 # The same comparison with the SS model in place of the FF one must fail, and
 # on the hold arcs too, which agree within the tolerance on the real models.

@@ -115,7 +115,7 @@ class Table:
 
 
 def model_arcs(path):
-    """{(port, related pin, timing type, early, table name): Table}"""
+    """{(port, related pin, timing type, early, table name): Table}, and {output port: its capacitance}"""
     library = parse(path)
     top = library.children[0]
     templates = {}
@@ -127,12 +127,15 @@ def model_arcs(path):
     if len(cells) != 1:
         sys.exit(f"{path}: {len(cells)} cells, one wanted")
     arcs = {}
+    capacitances = {}
     pending = [cells[0]]
     while pending:
         group = pending.pop()
         if group.kind != "pin":
             pending.extend(group.children)
             continue
+        if group.attributes.get("direction") == "output":
+            capacitances[group.args[0]] = float(group.attributes.get("capacitance", 0.0))
         for timing in group.children:
             if timing.kind != "timing":
                 continue
@@ -141,7 +144,7 @@ def model_arcs(path):
             for table in timing.children:
                 if "values" in table.attributes:
                     arcs[key + (table.kind,)] = Table(table, templates)
-    return arcs
+    return arcs, capacitances
 
 
 def interface(port):
@@ -153,7 +156,7 @@ def interface(port):
 
 def compare(corner, model_path, timing_path):
     """Rows of (corner, check, port, clock, edge, OpenSTA, model), and the ports missing on either side."""
-    arcs = model_arcs(model_path)
+    arcs, capacitances = model_arcs(model_path)
     rows, missing, measured = [], [], set()
     try:
         lines = [line.split() for line in open(timing_path) if line.strip() and not line.startswith("#")]
@@ -172,7 +175,12 @@ def compare(corner, model_path, timing_path):
             continue
         point = {"input_net_transition": float(clock_slew), "related_pin_transition": float(clock_slew)}
         if check == "output":
-            point["total_output_net_capacitance"] = float(load)
+            # The output tables count the whole net: the model's own pin
+            # capacitance (the block's wire to the port) and the SDC's load.
+            # A timer reading the model adds the two as well (OpenSTA's
+            # report_dcalc on the model read 585.96 ps for link5_ready at
+            # SS, the table at 13.18 + 4 fF).
+            point["total_output_net_capacitance"] = float(load) + capacitances.get(port, 0.0)
         else:
             point["constrained_pin_transition"] = float(port_slew)
         rows.append((corner, check, port, clock, edge, float(value), table.lookup(point)))
