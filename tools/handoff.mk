@@ -37,3 +37,10 @@ handoff_check_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile
 	OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(NUM_CORES) HANDOFF_VIEWS=$(abspath $(1)) \
 	HANDOFF_MODELS="$(HANDOFF_MODELS)" \
 	run RUN_SCRIPT=$(abspath scripts/handoff_check.tcl) RUN_LOG_NAME_STEM=check > /dev/null
+
+# laypnr's write_timing_model (0.25.0) leaves set_timing_derate out of its
+# delay arcs, clock to output, combinational and clock tree paths, while its
+# setup and hold arcs carry it, and it has no option to change that. OpenSTA's
+# write_timing_model, tried on the same DEF and parasitics, read the outputs
+# up to 143 ps late at FF, so the models stay laypnr's and the Makefile's
+# handoff_model applies the derates after it (scripts/model_derate.py).
