@@ -208,7 +208,7 @@ layout (run record "1.1 GHz grade").
        clock-to-output, setup and hold arcs compared with OpenSTA on the
        same parasitics. The session's figures are listed beside them.
      - ``make boundary-slack`` at 909 and 1000 ps; ``make model-arcs``
-     - non-negative at both periods (trigger word +54.4 ps at SS at 909 ps); models' setup and hold arcs within 0.4 ps, clock-to-output arcs off by up to 69.8 ps: open
+     - non-negative at both periods on ``signoff-1.3b``'s parasitics (trigger word +75.9 ps, link inputs +53.8 ps at SS at 909 ps); models' clock-to-output, setup and hold arcs within 2.7 ps of OpenSTA (``make model-arcs`` in ``signoff-1.3b``, after the derates were applied to the models' delay arcs; before, up to 69.8 ps); the session reads the trigger word at +47.2 ps, since it picks the port budgets' reference register on its own arrivals
    * - 17
      - Limits that the project writes for the grade could follow the
        layout instead of the specification.
@@ -229,7 +229,7 @@ layout (run record "1.1 GHz grade").
        cells' share (2.4 mW), 70.6 mW, with the bank figure named as the
        estimate it rests on. Release 1.2 stays the 1.0 GHz part for power.
      - sign-off ``power`` in both configurations; ``make power-breakdown``
-     - 68.69 mW at 1.1 GHz, 64.95 mW at 1.0 GHz; breakdown not run
+     - 67.91 mW at 1.1 GHz, 64.24 mW at 1.0 GHz (``signoff-1.3b``); breakdown by group beside release 1.2's in run record "1.1 GHz grade"
    * - 19
      - A grade that missed had no defined outcome.
      - moderate
@@ -237,7 +237,7 @@ layout (run record "1.1 GHz grade").
        1.2 stays the part of record, the grade's misses stand as pending
        rows under ``gtu_1100``, and the head still passes ``gtu``.
      - the record runs of both configurations, then the release run
-     - both configurations SIGNOFF PASS (record runs); release 1.3 not made while two own rows stand in signoff/pending
+     - both configurations SIGNOFF PASS (record runs ``signoff-1.3b``); release 1.3 not made until the release run passes
    * - 20
      - An RTL change for timing had no proof against release 1.1, since
        ``equiv`` and ``rtl`` compare the netlist with the RTL of the same

@@ -83,6 +83,19 @@ written from the SDC without its ``set_driving_cell`` line, because the model
 would otherwise add the driving cell's delay to every arc. The chip's own
 drivers then count once.
 
+Every delay arc of the models carries the block's on-chip-variation derates
+of the constraints: late arcs (and ``max_clock_tree_path``) are 1.05 times the
+delay without derate, and early arcs (those with an ``sdf_cond``, and
+``min_clock_tree_path``) 0.95 times it, as the second line of each model says.
+The setup and hold arcs carry the same derates. The chip should therefore not
+derate the model's arcs again (``set_timing_derate`` 1.0 on the ``gtu``
+cell), or it counts the block's variation twice. An output arc's load axis is
+the whole net: the pin's ``capacitance`` in the model is the block's own wire
+to the port, and the timer adds the chip's load to it. The chip must time
+the block's clocks propagated: with ideal clocks, OpenSTA takes the model's
+clock tree arc out of every clock-to-output arc (on ``link5_ready`` at SS,
+306 ps in place of 586 ps on the 1.1 GHz layout of ``layout-1.3``).
+
 ================== ======== ====== ============== ================ ==========
 File               Mode     Corner Supply, temp.  ``scan_en``,     Signed off
                                                   ``test_mode``
@@ -404,39 +417,41 @@ either is missing. The grade's 1818 ps for ``fabric_clk`` is only there
 because sign-off's power workload runs it so, and the chip keeps 2000 ps.
 
 Boundary slack of each interface in ``func``, worst over its ports, in ps,
-from OpenSTA on sign-off's parasitics of the 1.3 layout (``make
+from OpenSTA on sign-off's parasitics of the grade's layout (``make
 boundary-slack`` at each period, on the parasitics of record run
-``signoff-1.3``, which are the same in both configurations):
+``signoff-1.3b``, which are the same in both configurations):
 
 ============= ========== ========== ========= =========
 Interface     SS setup,  SS setup,  FF hold,  FF hold,
               909 ps     1000 ps    909 ps    1000 ps
 ============= ========== ========== ========= =========
-link inputs   46.6       137.6      18.1      18.1
-link outputs  107.2      198.2      72.1      72.1
-trigger word  54.4       145.4      77.8      77.8
-AHB inputs    126.9      308.9      13.4      13.4
-AHB outputs   141.9      323.9      71.7      71.7
+link inputs   53.8       144.8      23.1      23.1
+link outputs  96.9       187.9      77.4      77.4
+trigger word  75.9       166.9      85.0      85.0
+AHB inputs    120.4      302.4      29.1      29.1
+AHB outputs   188.6      370.6      56.7      56.7
 ============= ========== ========== ========= =========
 
 The AHB columns at 909 ps are timed with ``fabric_clk`` at 1818 ps, those at
 1000 ps at 2000 ps. The hand-off's own timing sessions, which wrote the
-models at 909 ps, read the trigger word at +22.4 ps of setup at SS and the
-link inputs at +54.6 ps, and hold at FF at +15.4 ps on the link inputs and
-+12.0 ps on the AHB inputs.
+models at 909 ps, read the trigger word at +47.2 ps of setup at SS and the
+link inputs at +61.8 ps, and hold at FF at +22.8 ps on the link inputs and
++27.5 ps on the AHB inputs. On the first 1.3 layout their timer read the
+arrival at ``link5_ready`` at SS at 615.04 ps and OpenSTA at 615.17 ps, so
+the difference lies in the required time. That counts from the port
+budgets' reference register, which each timer picks on its own clock
+arrivals (the session took ``u_sorter.stage_base[4][10]``, early 228.6 ps,
+late 266.2 ps at SS); OpenSTA's choice was not printed.
 
-The models' setup and hold arcs agree with OpenSTA on the same parasitics
-within 0.4 ps. Their clock-to-output arcs do not (``make model-arcs``): at
-SS they are up to 69.8 ps shorter than OpenSTA's path (``link5_ready``;
-``trig_word[22]`` 49.7 ps), and at FF up to 17.4 ps longer. The ratio is
-close to the 5% derate, so the models seem to leave it out, with 25 to 40 ps
-on four ports not explained. Until that is settled, the chip should time
-the block's outputs from the boundary slack above, not from the SS models.
+The models' clock-to-output, setup and hold arcs agree with OpenSTA on the
+same parasitics within 3 ps (``make model-arcs``, run ``signoff-1.3b``; see
+section Timing models for how the chip reads them).
 
-Power on the sign-off workload at SS is 68.69 mW at 1.1 GHz (``gtu_1100``,
-against the grade's 70.6 mW) and 64.95 mW at 1.0 GHz (``gtu``; release
-1.2: 64.16 mW). Both include the specification's 1.5 mW a bank. The power
-at TT was not run on this layout.
+Power on the sign-off workload at SS is 67.91 mW at 1.1 GHz (``gtu_1100``,
+against the grade's 70.6 mW) and 64.24 mW at 1.0 GHz (``gtu``; release
+1.2: 64.16 mW); at TT 73.03 mW at 1.1 GHz and 68.82 mW at 1.0 GHz
+(release 1.2: 68.90 mW; ``make power-breakdown``). All include the
+specification's 1.5 mW a bank.
 
 Release 1.2: new layout with a power plan
 -----------------------------------------
