@@ -6,8 +6,8 @@ window in its drc/ folder, and another --seed draws another sample. A window fil
 shapes that touch its window, so its place is read from its layers: in x, the widest
 layer extent under 15 um gives a span (in y, the tallest), and the window is the column
 and row of the die's COLUMNS x ROWS grid that overlaps that span most. Prints each folder's
-count and the union, and exits 1 on a folder without window files or a window it can't
-place.
+count, the union and the windows that no folder covered, and exits 1 on a folder without
+window files or a window it can't place.
 
 usage: drc_window_union.py DIE_WIDTH_UM DIE_HEIGHT_UM COLUMNS ROWS DRC_FOLDER...
 (run with a Python that has the klayout module)
@@ -62,6 +62,11 @@ def main():
         print(f"{folder}: {len(files)} window files, {len(windows)} distinct windows")
         union |= windows
     print(f"union: {len(union)} of {columns * rows} windows")
+    left = sorted((column, row) for column in range(columns) for row in range(rows) if (column, row) not in union)
+    if left:
+        print(f"not covered ({len(left)}, column_row, column c spans x {width:.2f} c to {width:.2f} (c+1) um, "
+              f"row r spans y {height:.2f} r to {height:.2f} (r+1) um):")
+        print(" ".join(f"{column}_{row}" for column, row in left))
 
 
 if __name__ == "__main__":
