@@ -279,3 +279,281 @@ the FF one) failed as it must, on all three FF hold rows. The miss stands in
 
 Not run on this layout: the power breakdown at SS and TT beside 1.2's, the
 DRC draws beyond sign-off's sample of 76 windows, and the release run.
+
+The timing models' clock-to-output arcs: cause and fix
+------------------------------------------------------
+
+Diagnostic runs on the views and parasitics of ``layout-1.3`` (runs
+``models-1.3-diag``), taking ``link5_ready`` at SS as the example:
+
+* The hand-off session's own timer, with the models' constraints and SPEF,
+  reads the latest arrival at ``link5_ready`` at 615.04 ps, and OpenSTA on the
+  flat block 615.17 ps. The timer agrees; the model does not.
+* The model's late clock-to-output table for that port starts its load axis
+  at 13.18 fF, which is also the pin's ``capacitance`` in the model: the
+  block's own wire to the port. OpenSTA reading the model as a chip would (one
+  instance of the model, propagated clocks, the constraints' 4 fF on the port)
+  puts 17.18 fF on the arc and reads 585.96 ps (``report_dcalc``). The
+  comparison script had read the table at the 4 fF of the load alone, below
+  the axis, which gave 545.39 ps. That is the 25 to 40 ps that stayed
+  unexplained on four ports: the ports with the longest wires inside the
+  block.
+* 585.96 ps is OpenSTA's figure without the derates (585.87 ps). The model
+  writer leaves the constraints' 5% derates out of its delay arcs (clock to
+  output, combinational, clock tree paths) and keeps them in its setup and
+  hold arcs, which is why those agreed. It has no option for it.
+* OpenSTA's own ``write_timing_model`` on the same DEF, parasitics and
+  constraints was tried as the alternative. Read the same way, its models
+  were 22 ps early to 20 ps late at SS and 26 to 143 ps late at FF, so they
+  were not taken.
+
+The fix has two parts. ``scripts/model_derate.py`` scales each delay arc of
+the written model by the constraints' late factor (1.05), or by the early
+factor (0.95) for the early arcs, and notes that in the model's second line.
+It stops on constraints whose cell and net derates differ, since one factor
+could not stand for both; it did so on a copy with the late net derate at
+1.04 and on one without it. ``scripts/model_arcs.py`` reads an output
+table at the pin's capacitance plus the load. On the views of ``layout-1.3``
+with both fixes::
+
+    FF     output link_outputs     16 link6_ready            rise    277.5    277.2    -0.3  within
+    SS     output ahb              34 ahb_hreadyout          rise    545.9    542.9    -2.9  within
+    SS     output link_outputs     16 link6_ready            fall    600.3    599.4    -0.9  within
+    SS     setup  link_inputs    1040 link7_data[16]         rise     91.8     92.2    +0.4  within
+    PASS model_arcs 0 interfaces over 3 ps, 0 arcs on one side only, 5064 arcs compared
+
+OpenSTA reading the derated models in the one-instance wrapper agreed with
+the script: every output within -2.94 to +0.93 ps of the flat block at SS
+and -0.37 to +0.14 ps at FF, over 270 arcs each. With ideal clocks OpenSTA
+takes the model's clock tree arc out of the clock-to-output (306.40 ps in
+place of 585.96 ps), so the chip must time the block's clocks propagated
+(Integration notes, section Timing models). The SS model compared as the FF
+one still fails (``make model-arcs-bad``: 7 interfaces over 3 ps). ``make
+signoff`` now runs ``model-arcs`` and ``model-arcs-bad`` after the own
+checks, and ``model-arcs`` keeps its row in ``signoff/pending``.
+
+Utilization: four syntheses
+---------------------------
+
+The outline is locked, so the utilization at the floorplan follows from the
+netlist alone, and the netlist of ``layout-1.3`` filled it to 51.95%, 0.05
+points under the own band of 53% within one point. Synthesis takes under two
+minutes, and the flow's floorplan prints the utilization (FLW-0910), so each
+candidate was judged at the floorplan (runs ``util-1.3``):
+
+=============================== ======= ========== ============= ===========
+Synthesis of the 1.1 RTL        Cells   Area um2   Utilization   Taken
+                                        (with the  at the
+                                        SRAMs)     floorplan
+=============================== ======= ========== ============= ===========
+909 ps, balanced goal, medium   83,419  16,786.1   51.95%        layout-1.3
+909 ps, balanced goal, high     80,537  16,598.1   not run       no
+1000 ps, balanced goal, medium  84,579  16,850.8   52.10%        no
+909 ps, speed goal, medium      84,184  16,812.8   52.08%        layout-1.3b
+=============================== ======= ========== ============= ===========
+
+Synthesis's own estimate missed the clock by 95 to 105 ps in every case, all
+on the reset synchronizer's fan-out to the link ready outputs, which the
+layout buffers. High effort rated 2.6% better than medium and built a
+smaller netlist, which lowers the utilization further. The 1000 ps netlist
+is release 1.2's synthesis and reaches 52.10%, but it is made for the other
+clock. The speed goal, which synthesis rated 4.3% better than the balanced
+one at 909 ps, reaches 52.08% and is made for the grade, so the grade now
+synthesizes with it (``tools/synth.tcl``). Its layout is ``layout-1.3b``
+below.
+
+Layout 1.3b
+-----------
+
+``layout-1.3b`` is the whole flow of commit fc71244 (8 threads, 16 minutes
+to GDS) on the speed-goal netlist (commit aaa5c52). Nothing else changed, so
+it shows what the netlist does. Flow figures at 909 ps against
+``layout-1.3``:
+
+=================================== ============ ============
+Figure                              layout-1.3   layout-1.3b
+=================================== ============ ============
+utilization at the floorplan        51.95%       52.08%
+worst class at placement            -22.6 ps     -38.0 ps
+(sorter into the bank write bits)   10 endpoints 56 endpoints
+routed setup, before Vt recovery    (21.64 ps)   +15.66 ps
+routed setup, after Vt recovery     +21.76 ps    +16.78 ps
+global-route overflow, final        40 edges     38 edges
+hold buffers                        3,604        2,752
+=================================== ============ ============
+
+The speed goal's netlist places the sorter's last stage slightly worse
+against the bank write bits (``doc/gtu_paths.png`` draws the worst path of
+each class on the placed block), and the routed layout keeps 5 ps less
+setup slack. The global-route overflow stays where ``layout-1.3`` had it.
+
+Run ``signoff-1.3b``: ``make signoff NUM_CORES=8`` on the build of commit
+9e8534b (the views of ``layout-1.3b`` committed with it). ``gtu_1100``
+ended::
+
+    PASS  slack        42 of 42 items passed, 619 s
+    PASS  power        4 of 4 items passed, 1391 s
+    PASS  ir           2 of 2 items passed, 1587 s
+    PASS  exceptions   3 of 3 items passed, 4516 s
+    PASS  clocks       16 of 16 items passed, 4517 s
+    PASS  faults       7 of 7 items passed, 208 s
+    figures: ... synth_cells=84168 ... cell_area_um2=15155 wire_length_um=1.0972e+06 power_mw=67.913
+             period_ns=0.909 setup_slack_ns=0.020465 hold_slack_ns=0.011491 ...
+    SIGNOFF PASS gtu_1100: 30 passed; not applicable: frozen, antenna, levels, record
+
+The worst setup path at SS is the sorter into the bank write bits
+(``u_sorter.stage_payload[5][2][7]`` to ``g_bank[6].u_bank.write_bits[45]``,
++20.5 ps), the trigger word keeps +75.9 ps, and the worst hold at FF is a
+scan link between two ingress buffer entries (+11.5 ps). Power on the
+workload is 67.91 mW at 1.1 GHz (``layout-1.3``: 68.69 mW; the grade's
+target 70.6 mW), with 2.80 mW of leakage; IR drop 1.39% on VDD; clock slew
+at TT 46.0 ps.
+
+``gtu`` then ended with the same checks passed::
+
+    PASS  exceptions   3 of 3 items passed, 5809 s
+    PASS  clocks       16 of 16 items passed, 5810 s
+    figures: ... power_mw=64.242 period_ns=1 setup_slack_ns=0.11146 hold_slack_ns=0.011491 ...
+    SIGNOFF PASS gtu: 30 passed; not applicable: frozen, antenna, levels, record
+
+At 1000 ps the worst setup path is the same (+111.5 ps) and the trigger
+word keeps +166.9 ps. Power at 1.0 GHz is 64.24 mW against release 1.2's
+64.16 mW (``layout-1.3``: 64.95 mW), leakage 2.80 mW, IR drop 1.33% on VDD.
+Both runs wrote their figures to ``runs/signoff.csv``. The ``gtu`` run took
+about 100 minutes and the ``gtu_1100`` run about 80, with DRC draws and the
+power breakdown running beside them (below).
+
+Power by group
+--------------
+
+``make power-breakdown`` on ``layout-1.3b`` with each record run's workload
+and parasitics (``POWER_SIGNOFF=build/signoff/gtu_1100``, and
+``build/signoff/gtu`` with the periods at 1000 and 2000 ps; runs
+``power-1.3b``), at SS, beside release 1.2's layout at 1.0 GHz (run
+``power-1.2b``), in mW:
+
+===================================== ============= ============= ============
+Group                                 1.3b, 1.1 GHz 1.3b, 1.0 GHz Release 1.2
+===================================== ============= ============= ============
+clock tree buffers and inverters      5.570         5.073         5.143
+clock gates                           0.473         0.432         0.439
+flop clock pins                       10.716        9.743         9.815
+SRAM clock pins                       18.859        17.172        17.172
+registers, past the clock pin         1.095         1.009         1.059
+combinational logic                   4.975         4.585         4.316
+hold buffers                          0.046         0.043         0.031
+SRAM macros, Liberty, past the clock  2.159         2.150         2.150
+spare cells                           0.018         0.018         0.018
+SRAM banks, specification             24.000        24.000        24.000
+total                                 67.911        64.224        64.143
+===================================== ============= ============= ============
+
+Each pass agreed with its sign-off run within 0.5% (total 67.911 against
+67.913 mW, and 64.224 against 64.242 mW). At 1.0 GHz the grade's layout
+takes 0.08 mW more than release 1.2: its combinational logic 0.27 mW more,
+for the faster cells and the speed goal's netlist, and its clock tree
+0.07 mW and flop clock pins 0.07 mW less. Leakage at SS is 2.80 mW against
+2.62 mW, 0.29 mW of it in 3,286 SLVT cells. At TT the layout takes 73.03 mW
+at 1.1 GHz and 68.82 mW at 1.0 GHz (release 1.2: 68.90 mW).
+
+Hold buffers by class
+---------------------
+
+``scripts/hold_buffer_classes.tcl`` on the final DEF of ``layout-1.3b``::
+
+    class               buffers   area um2    share  endpoints
+    scan_shift              515       30.7    18.7%        404
+    link_input              102        7.7     3.7%        191
+    sram_read                 0        0.0     0.0%          0
+    other_functional       2135      137.0    77.6%       1930
+    total                  2752      175.4    1.16% of 15155.3 um2 of standard cells
+
+Of the functional class, 1,433 buffers sit between logic and register
+inputs and 605 in front of SRAM write and read inputs, which need hold at
+every corner. Release 1.2 had 1,973 hold buffers and ``layout-1.3`` 3,604.
+
+Own checks of ``layout-1.3b``
+-----------------------------
+
+The own checks of ``make signoff`` ran after both configurations, on the
+``gtu`` run's parasitics (the grade's equal them past the SPEF header).
+Clock report at SS and FF (ps):
+
+====== ============ ====== ======== ====== ===== ===== ======
+Corner Group        Sinks  Earliest Latest Mean  Skew  Offset
+====== ============ ====== ======== ====== ===== ===== ======
+SS     SRAM pins    32     251.5    271.3  258.9 19.8  -19.5
+SS     port         1,105  255.8    294.2  269.5 38.4  -8.9
+SS     core flops   15,220 250.3    308.8  278.4 58.4
+SS     all core_clk 16,357 250.3    308.8  277.8 58.4
+FF     SRAM pins    32     148.7    169.3  159.5 20.6  -23.4
+FF     all core_clk 16,357 148.7    206.3  182.5 57.7
+====== ============ ====== ======== ====== ===== ===== ======
+
+Every other own check passed::
+
+    PASS reset_unknown_rtl 0 unknown samples: ... none allowed
+    PASS reset_unknown_synth 0 unknown samples: ... none allowed
+    PASS reset_unknown_layout 0 unknown samples: ... none allowed
+    PASS scan_shift 0 of 20 chains wrong, 1035 shift cycles
+    PASS scan_order 0 of 20 chains differ from the chain list, 17740 flops traced
+    PASS state_loop_single_cycle 246.3 ps slack at SS func, ... one period 1000.0 ps, no max_delay exception
+    PASS state_loop_single_cycle_1100 155.3 ps slack at SS func, ... one period 909.0 ps, no max_delay exception
+    PASS slvt_share 3.3% of 98910 cells, limit 28%
+    PASS hold_buffer_area 1.17% of standard-cell area (2752 buffers, 175.4 of 15000.6 um2), limit below 10%
+    PASS hold_buffer_count 2752 hold buffers, limit 6400
+    PASS m7_reserved_share 1407 of 4185 M7 tracks reserved (33.6%), at least one third
+    PASS m7_signal_wires 0 of 101412 routed nets on M7 inside the reservation, none allowed
+    PASS m7_abstract_free 0 reserved M7 tracks under the 21 M7 obstructions of build/handoff/gtu.lef, none allowed
+    PASS floorplan_utilization 52.08% at the floorplan, target 53% within 1 point
+    PASS outline_unchanged die 267.840 x 133.920 um at 0 0, floorplan 267.840 x 133.920 um at 0 0, rows unchanged
+
+The row ``floorplan_utilization`` left ``signoff/pending`` with this run.
+
+The self-test missed on every bad input as it must, and the pin comparison
+found all 1,282 pins equal to release 1.1's abstract. ``make model-arcs``
+on the run's views and the ``gtu_1100`` run's parasitics, then
+``model-arcs-bad``::
+
+    FF     hold   link_inputs    1040 link15_data[24]        rise     84.7     84.5    -0.2  within
+    FF     output link_outputs     16 link7_ready            rise    304.0    305.4    +1.4  within
+    SS     output link_outputs     16 link4_ready            fall    594.2    591.5    -2.7  within
+    SS     output trigger_word     65 trig_word[21]          rise    513.1    513.7    +0.6  within
+    SS     setup  link_inputs    1040 link3_data[29]         rise     52.2     52.6    +0.4  within
+    PASS model_arcs 0 interfaces over 3 ps, 0 arcs on one side only, 5064 arcs compared
+    FF     hold   link_inputs    1040 link7_data[46]         rise     24.4    -56.1   -80.4  over   (bad input)
+
+The row ``model_arcs`` left ``signoff/pending`` with this run, which is now
+empty. ``make boundary-slack`` on the same parasitics gave every interface
+non-negative slack at both periods (Integration notes, section 1.1 GHz
+grade). The whole ``make signoff`` took 246 minutes, with DRC draws and
+other runs beside it.
+
+DRC draws
+---------
+
+Sign-off's DRC on this kit runs the deck on 76 of the die's 378 windows of
+about 10 um, drawn by the run's seed. The DRC check alone ran 13 more times
+on the build of ``signoff-1.3b`` (runs ``drc-1.3b``), each into a folder of
+its own, up to three side by side beside the record runs::
+
+    signoff run signoff/gtu_1100.toml -D synth_dir=build/synth -D flow=build/flow \
+        --only drc --seed N -j 3 --out .../drc/seedN       # N = 2 to 14, -j 4 for 2 and 3
+
+Each passed (``PASS  drc  3 of 3 items passed``, 17 to 36 minutes each).
+``scripts/drc_window_union.py`` placed each window file on the die's 27 x
+14 grid and counted the windows that the fourteen draws covered together::
+
+    build/signoff/gtu_1100/drc: 76 window files, 76 distinct windows
+    .../drc/seed5/drc: 76 window files, 75 distinct windows
+    .../drc/seed9/drc: 76 window files, 75 distinct windows
+    (the other eleven folders: 76 window files, 76 distinct windows)
+    union: 333 of 378 windows
+    not covered (45, column_row, column c spans x 9.92 c to 9.92 (c+1) um, row r spans y 9.57 r to 9.57 (r+1) um):
+    0_2 0_7 1_4 3_10 3_13 4_1 6_1 6_8 6_11 8_5 9_5 9_6 9_7 9_8 12_3 12_4 12_6 12_7 12_8 12_9 15_7 15_9 16_3 16_4 16_8 16_10 19_2 19_5 19_6 19_7 19_8 19_9 19_13 20_3 20_5 20_7 20_10 21_1 22_6 23_4 23_7 23_8 23_9 25_0 26_12
+
+Those 45 windows were not checked on this layout. Most lie in columns 9,
+12, 16, 19 and 23, over the SRAM columns; whether the draw or the
+placement of a window file over an SRAM favours others was not looked into.
+Two draws placed two window files in one window, since a window file holds
+the shapes that touch it and its place is read from them.

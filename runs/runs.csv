@@ -87,3 +87,10 @@ layout-1.3-vt,1.1 RTL; ingress buffer entries gated,signoff,37.1,0,11.9,31,,,,gr
 layout-1.3,1.1 RTL; ingress buffer entries gated,route,21.5,0,,40,,,,grade_1100.rst,"layout-1.3-vt from the tree on with the SRAM tap allowed on the clock port's net (commit fc71244): SRAM pins 25.4 ps before the register mean at SS; 3,604 hold buffers"
 signoff-1.3,1.1 RTL; ingress buffer entries gated,signoff,32.1,0,11.3,40,0,15210,,grade_1100.rst,"make signoff on the build of layout-1.3: gtu_1100 SIGNOFF PASS (30 checks, record written), 68.69 mW at 1.1 GHz; gtu SIGNOFF PASS (30 checks, record written), setup +123.1 ps, 64.95 mW at 1.0 GHz; own checks and self-test on the grade's parasitics: all passed but floorplan_utilization (51.95%); pin comparison passed"
 ci-1.3,1.1 RTL; ingress buffer entries gated,place,,,,,,,,,".ci/run on a clone of 2a1908a under /var/cache with its own empty home: passed in about 14 min (bench, coverage, mutants, layout through placement at 909 ps with its checks, equivalence of the placed netlist, early sign-off, bad flipped-SRAM check)"
+models-1.3-diag,1.1 RTL; ingress buffer entries gated,views,,,,,,,,grade_1100.rst,"views and parasitics of layout-1.3: the hand-off timer reads link5_ready at 615.04 ps (OpenSTA 615.17); the model table read at the pin's 13.18 fF plus the 4 fF load gives 585.96 ps, OpenSTA without derates 585.87; models lack the 5% derate on delay arcs; OpenSTA's write_timing_model off by up to 143 ps at FF; with model_derate.py and the comparison at the whole net's capacitance every arc within 3 ps"
+util-1.3,1.1 RTL; ingress buffer entries gated,floorplan,,,,,,,,grade_1100.rst,"syntheses judged at the floorplan: 909 ps balanced 51.95% (16,786 um2); 909 ps effort high 16,598 um2 (not laid out); 1000 ps balanced 52.10% (16,851 um2); 909 ps speed goal 52.08% (16,813 um2), taken"
+layout-1.3b,1.1 RTL; ingress buffer entries gated; speed goal,route,16.8,0,,38,,15155,,grade_1100.rst,"whole flow of fc71244 on the speed-goal netlist (aaa5c52), 8 threads, 16 min to GDS: utilization 52.08%, routed +15.66 ps before and +16.78 ps after the Vt recovery; 2,752 hold buffers"
+signoff-1.3b,1.1 RTL; ingress buffer entries gated; speed goal,signoff,20.5,0,11.5,38,0,15155,,grade_1100.rst,"make signoff on the build of 9e8534b (layout-1.3b): gtu_1100 SIGNOFF PASS (30 checks, record written), 67.91 mW at 1.1 GHz; gtu SIGNOFF PASS (30 checks, record written), setup +111.5 ps, 64.24 mW at 1.0 GHz; every own check, self-test, pin comparison and model-arcs (within 2.7 ps) passed; pending list empty"
+power-1.3b,1.1 RTL; ingress buffer entries gated; speed goal,signoff,,,,,,,,grade_1100.rst,"make power-breakdown on layout-1.3b with signoff-1.3b's workloads: SS 67.911 mW at 1.1 GHz and 64.224 mW at 1.0 GHz (sign-off 67.913 and 64.242), TT 73.025 and 68.820 mW"
+ci-1.3b,1.1 RTL; ingress buffer entries gated; speed goal,place,,,,,,,,,".ci/run on a clone of 9e8534b under /var/cache with its own empty home: passed in 16 min 20 s; floorplan check 52.52% with taps, own outline 52.08%"
+drc-1.3b,1.1 RTL; ingress buffer entries gated; speed goal,gds,,,,,0,,,grade_1100.rst,"signoff run --only drc with seeds 2 to 14 on the build of signoff-1.3b: each passed; with the record runs' seed 1 they covered 333 of the 378 windows; 45 listed as not checked"
