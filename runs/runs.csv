@@ -94,3 +94,4 @@ signoff-1.3b,1.1 RTL; ingress buffer entries gated; speed goal,signoff,20.5,0,11
 power-1.3b,1.1 RTL; ingress buffer entries gated; speed goal,signoff,,,,,,,,grade_1100.rst,"make power-breakdown on layout-1.3b with signoff-1.3b's workloads: SS 67.911 mW at 1.1 GHz and 64.224 mW at 1.0 GHz (sign-off 67.913 and 64.242), TT 73.025 and 68.820 mW"
 ci-1.3b,1.1 RTL; ingress buffer entries gated; speed goal,place,,,,,,,,,".ci/run on a clone of 9e8534b under /var/cache with its own empty home: passed in 16 min 20 s; floorplan check 52.52% with taps, own outline 52.08%"
 drc-1.3b,1.1 RTL; ingress buffer entries gated; speed goal,gds,,,,,0,,,grade_1100.rst,"signoff run --only drc with seeds 2 to 14 on the build of signoff-1.3b: each passed; with the record runs' seed 1 they covered 333 of the 378 windows; 45 listed as not checked"
+ci-1.3b-docs,1.1 RTL; ingress buffer entries gated; speed goal,place,,,,,,,,,".ci/run on a clone of 1352346 (record signoff-1.3b committed, pending list empty) under /var/cache with its own empty home: passed in 15 min 33 s"
